@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts asynchronously, releases after two clock edges.
+module rast_reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  input  logic scan_mode,
+  output logic sync_rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan mode holds the reset inactive, so shift and capture never reset the core
+  assign sync_rst_n = stage2 | scan_mode;
+
+endmodule
