@@ -154,7 +154,9 @@ both                        As ``rst_n``, and the write side starts at a packet
 
 A port never accepts a transfer while the logic behind it is in reset. The
 first packet may be sent in the first cycle after a reset ends: it is accepted
-when ``s_axis_tready`` rises.
+when ``s_axis_tready`` rises. The top's back end and the tiles leave reset up
+to four core cycles after the core reset synchronizer releases, back end last,
+so that no fragment or credit from before the reset reaches a released unit.
 
 Tile ports
 ----------
@@ -169,7 +171,7 @@ port                       dir   meaning
 ``feed_valid``             in    a bin word or the end of the bin
 ``feed_end``               in    with ``feed_valid``: end of the bin, no word
 ``feed_data[127:0]``       in    bin word
-``feed_credit``            out   one staging entry freed (one pulse a word)
+``feed_credit``            out   one staging entry freed, a word's or the end marker's
 ``cfg_frame``              in    one-cycle pulse: frame start
 ``cfg_threshold[9:0]``     in    valid with ``cfg_frame``
 ``cfg_offset[16:0]``       in    signed, 1/4096 column, valid with ``cfg_frame``

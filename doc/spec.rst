@@ -203,6 +203,11 @@ cycles a word), and the new word is written into the gap. A word at or after
 the bin's last start row is a single write. A word for a full bin (256 words)
 is dropped and sets ``sts_bin_overflow[t]``.
 
+Counted from one command's acceptance to the next, an append takes 2 cycles
+and an insertion that moves ``m`` words takes ``2 m + 6`` cycles (``2 m + 5``
+when the new word goes to the head of the bin). A descending load of 256 words
+into one bin takes 66,587 cycles, 320 appends take 638.
+
 The SRAM has one port, so the binner writes only between frames. The eight bins
 share one insertion unit, and words are inserted in the order in which the
 splitter produces them: record by record, tile 0 to 7, piece by piece.
