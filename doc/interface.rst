@@ -154,7 +154,8 @@ both                        As ``rst_n``, and the write side starts at a packet
 
 A port never accepts a transfer while the logic behind it is in reset. The
 first packet may be sent in the first cycle after a reset ends: it is accepted
-when ``s_axis_tready`` rises. The top's back end and the tiles leave reset up
+when ``s_axis_tready`` rises, about 2 ``clk`` and 3 ``fab_clk`` cycles
+after the later of the two sides leaves reset. The top's back end and the tiles leave reset up
 to four core cycles after the core reset synchronizer releases, back end last,
 so that no fragment or credit from before the reset reaches a released unit.
 

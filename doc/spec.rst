@@ -118,6 +118,12 @@ included) are merged. Fewer than three vertices leave nothing for that tile.
 The remaining vertices are moved to band-local coordinates,
 ``x_local = x - 4096 x 64 t``, which lie in ``[-36864, 299008]``.
 
+Rounding the clipping points can leave a copy very slightly non-convex, but
+each coordinate still rises and falls only once around it. The row-clipped list
+therefore has at most 6 vertices, a band copy at most 8, and every piece
+exactly two covering edges. This was argued and checked on random records, not
+proved.
+
 Because a clipped copy lies inside a band 82 columns wide, no edge that spans a
 whole row moves more than 82 columns per row. The bin word's slope field holds
 this with room to spare, so no edge is ever too steep for its word.
