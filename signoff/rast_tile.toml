@@ -1,0 +1,36 @@
+include = "signoff/rast_tile.limits.toml"
+design = "designs/rast_tile.json"
+
+[files]
+synth = "build/flow/results/asap7/rast_tile/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/rast_tile/base/6_final.odb"
+gds = "build/flow/results/asap7/rast_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rast_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rast_tile_shift.sdc"]
+
+# Tile port budgets: registered on both sides, 40% of the period inside
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
