@@ -238,6 +238,10 @@ def case_thin():
             x_right = 2 * units(3 + 150 * start + 3.3 * index + 70) - 1
             shapes.append(trapezoid_packet(y_top, y_bot, x_left, x_right, x_left, x_right))
 
+    # a full-width strip from row 10 to 10 + 2064/4096: each cell reads 516/1024
+    shapes.append(trapezoid_packet(2 * units(10), 2 * (units(10) + 2064), 2 * units(200), 2 * units(210),
+                                   2 * units(200), 2 * units(210)))
+
     # lines one row tall centred on a row boundary
     for index in range(12):
         x_left = 2 * units(5 + 42 * index) + 1
@@ -258,7 +262,7 @@ def case_thin():
             shapes.append(warp.record(20 + 97 * index, first_row + 200, 0.6 + 0.1 * index, 0.6 + 0.1 * index, 150))
         case.send(*shapes)
 
-    case.send(frame_packet(300, units(-0.3)))
+    case.send(frame_packet(514, units(-0.3)))
     case.segment()
     case.check_flags()
     return case
@@ -292,9 +296,13 @@ def case_rowclip():
     for index, (y_top, y_bot) in enumerate(((-24000, 24000), (-500000, 1650), (-2, 500000))):
         x = 340 + 40 * index
         shapes.append(parallelogram(x, 2.5, y_top, y_bot, 10 - 7 * index))
+    # a left edge from (100.3, -131072) to (101.3, 131072): x is 100.8 in every row, so mirror 100 reads
+    # 0.2 at offset 0 and mirror 97 reads 0.5 at offset 3.3, where stepping a rounded slope from the
+    # clipped top would give 0.7 and 1.0
+    shapes.append(trapezoid(-131072, 131072, 100.3, 104, 101.3, 105))
     case.send(FINE.packet(), *shapes)
     case.send(frame_packet(512, 0))
-    case.send(frame_packet(200, units(3.3)))
+    case.send(frame_packet(768, units(3.3)))
     case.segment()
     case.check_flags()
     return case

@@ -1,0 +1,316 @@
+// Edge setup for one row: end-column areas, ramp terms and column masks of one edge.
+module rast_tile_edge (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        read_valid,       // entry stage holds an entry
+  input  logic        valid1,           // coverage stages 1 to 3 hold an entry
+  input  logic        valid2,
+  input  logic        valid3,
+  input  logic [24:0] x0,               // x at the top of the row part, 16 fraction bits
+  input  logic [24:0] slope,            // x at the bottom minus x at the top
+  input  logic [14:0] fraction,         // reciprocal slope mantissa, hidden one
+  input  logic [5:0]  exponent,         // reciprocal slope exponent, signed
+  input  logic [12:0] height2,          // row part height, 12 fraction bits, stage 2
+  input  logic [12:0] height3,          // the same, stage 3
+  output logic [24:0] back_x,           // stage 1: x at the bottom, for the write-back
+  output logic [24:0] back_slope,
+  output logic [14:0] back_fraction,
+  output logic [5:0]  back_exponent,
+  output logic [13:0] ramp_step [8],    // stage 3: B(j), j times the reciprocal slope
+  output logic [13:0] ramp_group [8],   // stage 4: A(i), ramp at column 8i, 13 fraction bits, modulo 2
+  output logic [13:0] first,            // area at the low end column
+  output logic [13:0] second,           // area at the high end column
+  output logic [64:0] past_low,         // bit c+1: column c is at or right of the low end
+  output logic [64:0] past_high         // bit c+1: column c is at or right of the high end
+);
+
+  // ENTRY STAGE
+  // The low span, one minus the low fraction, is the fraction of -low, so it
+  // is formed beside x1 and not after it.
+  logic [24:0] x1;
+  logic [15:0] x0_negated;
+  logic [15:0] x1_negated;
+  logic        rising;
+  logic [24:0] low;
+  logic [24:0] high;
+  logic [8:0]  low_column;
+  logic [8:0]  high_column;
+  logic [15:0] low_fraction;
+  logic [15:0] high_fraction;
+  logic [15:0] low_negated;
+  logic [16:0] low_span;            // 16 fraction bits, one when the low fraction is zero
+  logic        same;
+  logic [16:0] low_operand;         // the low span, or the two fractions summed when both ends share a column
+  logic [15:0] mantissa;
+  logic signed [6:0] shift;
+  logic [14:0] low_scaled;
+  logic [14:0] high_scaled;
+  logic [22:0] step;                // reciprocal slope, 22 fraction bits, below 2
+
+  assign x1 = x0 + slope;
+  assign x0_negated = 16'd0 - x0[15:0];
+  assign x1_negated = ~x0[15:0] + ~slope[15:0] + 16'd2;
+  assign rising = !slope[24];
+  assign low = rising ? x0 : x1;
+  assign high = rising ? x1 : x0;
+  assign low_column = low[24:16];
+  assign high_column = high[24:16];
+  assign low_fraction = low[15:0];
+  assign high_fraction = high[15:0];
+  assign low_negated = rising ? x0_negated : x1_negated;
+  assign low_span = {low_negated == 16'd0, low_negated};
+  assign same = low_column == high_column;
+  assign low_operand = same ? {1'b0, low_fraction} + {1'b0, high_fraction} : low_span;
+  assign mantissa = {1'b1, fraction};
+  assign shift = 7'($signed(exponent)) - 7'sd1;
+
+  // The spans are scaled by 2^exponent before the crossing-height product,
+  // so a steep edge keeps its small span in full and the product stays below
+  // one wherever it is used.
+  rast_tile_edge_scale u_low_scale (
+    .value  (low_span),
+    .shift  (shift),
+    .scaled (low_scaled)
+  );
+
+  rast_tile_edge_scale u_high_scale (
+    .value  ({1'b0, high_fraction}),
+    .shift  (shift),
+    .scaled (high_scaled)
+  );
+
+  // The ramp is used only where the edge crosses a whole column, where the
+  // reciprocal slope is below one.
+  always_comb begin
+    if (!exponent[5] && exponent != 6'd0) begin
+      step = '1;
+    end else begin
+      step = 23'({mantissa, 7'b0} >> (6'd0 - exponent));
+    end
+  end
+
+  logic        clk1;
+  logic [14:0] low_scaled1;
+  logic [14:0] high_scaled1;
+  logic [14:0] mantissa1;
+  logic [22:0] step1;
+  logic [8:0]  low_column1;
+  logic [8:0]  high_column1;
+  logic [16:0] low_operand1;
+  logic [15:0] high_fraction1;
+  logic        same1;
+
+  rast_clock_gate u_gate1 (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk1)
+  );
+
+  always_ff @(posedge clk1) begin
+    back_x <= x1;
+    back_slope <= slope;
+    back_fraction <= fraction;
+    back_exponent <= exponent;
+    low_scaled1 <= low_scaled;
+    high_scaled1 <= high_scaled;
+    mantissa1 <= mantissa[15:1];
+    step1 <= step;
+    low_column1 <= low_column;
+    high_column1 <= high_column;
+    low_operand1 <= low_operand;
+    high_fraction1 <= high_fraction;
+    same1 <= same;
+  end
+
+  // STAGE 1: CROSSING HEIGHTS
+  // The crossing heights are the span times the reciprocal slope, 15 fraction bits.
+  logic [21:0] low_product;
+  logic [21:0] high_product;
+  logic [22:0] column_product;
+  logic [6:0]  low_clamped;
+  logic [6:0]  high_clamped;
+
+  rast_tile_multiplier #(.AW(15), .BW(15), .LSB(8)) u_low_height (
+    .a       (low_scaled1),
+    .b       (mantissa1),
+    .product (low_product)
+  );
+
+  rast_tile_multiplier #(.AW(15), .BW(15), .LSB(8)) u_high_height (
+    .a       (high_scaled1),
+    .b       (mantissa1),
+    .product (high_product)
+  );
+
+  // high column times the reciprocal slope, modulo 2
+  rast_tile_multiplier #(.AW(9), .BW(23), .LSB(0), .MSB(22)) u_column_product (
+    .a       (high_column1),
+    .b       (step1),
+    .product (column_product)
+  );
+
+  // end columns clamped to -1 .. 64, plus one
+  always_comb begin
+    if ($signed(low_column1) < -9'sd1) begin
+      low_clamped = 7'd0;
+    end else if ($signed(low_column1) > 9'sd64) begin
+      low_clamped = 7'd65;
+    end else begin
+      low_clamped = 7'(low_column1 + 9'd1);
+    end
+    if ($signed(high_column1) < -9'sd1) begin
+      high_clamped = 7'd0;
+    end else if ($signed(high_column1) > 9'sd64) begin
+      high_clamped = 7'd65;
+    end else begin
+      high_clamped = 7'(high_column1 + 9'd1);
+    end
+  end
+
+  logic        clk2;
+  logic [15:0] low_height2;
+  logic [15:0] high_height2;
+  logic [22:0] column_product2;
+  logic        high_negative2;
+  logic [22:0] step2;
+  logic [16:0] low_operand2;
+  logic [15:0] high_fraction2;
+  logic        same2;
+  logic [6:0]  low_clamped2;
+  logic [6:0]  high_clamped2;
+
+  rast_clock_gate u_gate2 (
+    .clk         (clk),
+    .enable      (valid1),
+    .test_enable (scan_en),
+    .gated_clk   (clk2)
+  );
+
+  always_ff @(posedge clk2) begin
+    low_height2 <= low_product[21:6];
+    high_height2 <= high_product[21:6];
+    column_product2 <= column_product;
+    high_negative2 <= high_column1[8];
+    step2 <= step1;
+    low_operand2 <= low_operand1;
+    high_fraction2 <= high_fraction1;
+    same2 <= same1;
+    low_clamped2 <= low_clamped;
+    high_clamped2 <= high_clamped;
+  end
+
+  // STAGE 2: END-AREA PRODUCTS AND RAMP INTERCEPT
+  // The same multiplier gives the low end area, or the whole area when both
+  // ends fall in one column. Both products are taken to 13 fraction bits.
+  // Inside the edge the area is K - c rs, with K = rs (high - 1/2); modulo 2
+  // K = high_column rs + high_height - rs/2.
+  logic [16:0] low_factor;
+  logic [15:0] low_multiplicand;
+  logic [19:0] low_area_product;
+  logic [18:0] high_area_product;
+  logic [22:0] intercept;
+
+  assign low_factor = same2 ? {height2, 4'b0} : low_operand2;
+  assign low_multiplicand = same2 ? low_operand2[16:1] : low_height2;
+
+  rast_tile_multiplier #(.AW(17), .BW(16), .LSB(13)) u_low_area (
+    .a       (low_factor),
+    .b       (low_multiplicand),
+    .product (low_area_product)
+  );
+
+  rast_tile_multiplier #(.AW(16), .BW(16), .LSB(13)) u_high_area (
+    .a       (high_fraction2),
+    .b       (high_height2),
+    .product (high_area_product)
+  );
+
+  assign intercept = column_product2 - (high_negative2 ? {step2[13:0], 9'b0} : 23'd0) - {1'b0, step2[22:1]} + {high_height2, 7'b0};
+
+  logic        clk3;
+  logic [19:0] low_area3;
+  logic [18:0] high_area3;
+  logic        same3;
+  logic [16:0] intercept3;
+  logic [22:0] step3;
+  logic [6:0]  low_clamped3;
+  logic [6:0]  high_clamped3;
+
+  rast_clock_gate u_gate3 (
+    .clk         (clk),
+    .enable      (valid2),
+    .test_enable (scan_en),
+    .gated_clk   (clk3)
+  );
+
+  always_ff @(posedge clk3) begin
+    low_area3 <= low_area_product;
+    high_area3 <= high_area_product;
+    same3 <= same2;
+    intercept3 <= intercept[22:6];
+    step3 <= step2;
+    low_clamped3 <= low_clamped2;
+    high_clamped3 <= high_clamped2;
+  end
+
+  // STAGE 3: END AREAS, RAMP TERMS, MASKS
+  // c = 8i + j splits the ramp into a group term A(i) = K - 8i rs and a step
+  // term B(j) = j rs. The group terms need 13 fraction bits, so they are
+  // formed on bits 22:6.
+  logic [19:0] low_remainder;
+  logic [13:0] first_area;
+  logic [13:0] second_area;
+  logic [22:0] multiple [8];
+  logic [16:0] group_value [8];
+  logic [64:0] past_low_mask;
+  logic [64:0] past_high_mask;
+
+  assign low_remainder = {height3, 7'b0} - low_area3;
+  assign first_area = same3 ? 14'(low_area3 >> 6) : 14'(low_remainder >> 6);
+  assign second_area = same3 ? 14'(low_area3 >> 6) : 14'(high_area3 >> 6);
+
+  assign multiple[0] = '0;
+  assign multiple[1] = step3;
+  assign multiple[2] = {step3[21:0], 1'b0};
+  assign multiple[3] = multiple[1] + multiple[2];
+  assign multiple[4] = {step3[20:0], 2'b0};
+  assign multiple[5] = multiple[4] + multiple[1];
+  assign multiple[6] = {multiple[3][21:0], 1'b0};
+  assign multiple[7] = {step3[19:0], 3'b0} - step3;
+
+  for (genvar i = 0; i < 8; i++) begin : g_group
+    assign group_value[i] = intercept3 - multiple[i][19:3];
+    assign ramp_step[i] = multiple[i][22:9];
+  end
+
+  rast_tile_edge_mask u_low_mask (
+    .bound (low_clamped3),
+    .mask  (past_low_mask)
+  );
+
+  rast_tile_edge_mask u_high_mask (
+    .bound (high_clamped3),
+    .mask  (past_high_mask)
+  );
+
+  logic clk4;
+
+  rast_clock_gate u_gate4 (
+    .clk         (clk),
+    .enable      (valid3),
+    .test_enable (scan_en),
+    .gated_clk   (clk4)
+  );
+
+  always_ff @(posedge clk4) begin
+    for (int i = 0; i < 8; i++) begin
+      ramp_group[i] <= group_value[i][16:3];
+    end
+    first <= first_area;
+    second <= second_area;
+    past_low <= past_low_mask;
+    past_high <= past_high_mask;
+  end
+
+endmodule
