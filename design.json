@@ -83,7 +83,9 @@
       "+test=loadorder",
       "+test=stall +seed=1",
       "+test=resets",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=thresholds",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

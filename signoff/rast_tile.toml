@@ -17,7 +17,6 @@ sdc = ["flow/constraints/rast_tile_shift.sdc"]
 # Tile port budgets: registered on both sides, 40% of the period inside
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.5333]
 output_ns = [0.0, 0.5333]
 driver = "BUFx4_ASAP7_75t_R"

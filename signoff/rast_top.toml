@@ -1,6 +1,9 @@
 include = "signoff/rast_top.limits.toml"
 design = "design.json"
 
+[vars]
+tile_views = "build/flow/results/asap7/rast_tile/base"
+
 [files]
 synth = "build/flow/results/asap7/rast_top/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/rast_top/base/6_final.odb"
@@ -19,12 +22,38 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "rast_tile"
-lef = "build/flow/results/asap7/rast_tile/base/rast_tile.lef"
-gds = "build/flow/results/asap7/rast_tile/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/rast_tile/base/rast_tile_slow.lib", fast = "build/flow/results/asap7/rast_tile/base/rast_tile_fast.lib" }
+lef = "$tile_views/rast_tile.lef"
+gds = "$tile_views/6_final.gds"
+lib = { slow = "$tile_views/rast_tile_slow.lib", typical = "$tile_views/rast_tile_typical.lib", fast = "$tile_views/rast_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets in the mode that the specification leaves open: the test ports
+# in func get 20% of the core period, the functional ports in shift 20% of
+# the 10 ns shift period, as the constraints write them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1778]
+output_ns = [0.0, 0.1778]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "row_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]

@@ -630,6 +630,37 @@ module rast_tb;
     check_flags("after the clamped frame");
   endtask
 
+  task automatic test_thresholds();
+    watchdog_limit = 200000;
+    send_segment();
+    wait_frames(2);
+    expect_idle("after the frames");
+    check_flags("after the frames");
+  endtask
+
+  task automatic test_restart();
+    watchdog_limit = 60000;
+    send_segment();
+
+    // the tiles are two rows ahead, admitting the words of rows 8 and 9
+    wait_rows(0, 7);
+    fork
+      core_reset(24);
+      begin
+        @(negedge rst_n);
+        abort_frame();
+      end
+    join
+    repeat (4) fab_step();
+    send_segment(1'b1);
+    check_flags("after the reload");
+    wait_rows(1, 400);
+    send_segment();
+    wait_frames(2);
+    expect_idle("after the frame");
+    check_flags("after the queued packets");
+  endtask
+
   // MAIN
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -664,6 +695,8 @@ module rast_tb;
       "stall": test_stall();
       "resets": test_resets();
       "malformed": test_malformed();
+      "thresholds": test_thresholds();
+      "restart": test_restart();
       default: error({"unknown test ", test_name});
     endcase
 

@@ -70,14 +70,14 @@ module rast_tile #(
   end
 
   // PREPARATION AND STAGING
-  logic [115:0] prepared_payload;
+  logic [117:0] prepared_payload;
   logic [2:0]   push_slot;
   logic         reciprocal_valid;
   logic [2:0]   reciprocal_slot;
   logic [45:0]  reciprocal;
   logic         staging_pop;
   logic         head_valid;
-  logic [161:0] head_entry;
+  logic [163:0] head_entry;
 
   rast_tile_prep u_prep (
     .clk              (clk),
@@ -87,6 +87,7 @@ module rast_tile #(
     .in_end           (feed_end_q),
     .in_word          (feed_data_q),
     .in_slot          (push_slot),
+    .offset           (offset),
     .payload          (prepared_payload),
     .reciprocal_valid (reciprocal_valid),
     .reciprocal_slot  (reciprocal_slot),
@@ -109,8 +110,7 @@ module rast_tile #(
   );
 
   // ADMISSION
-  // The stage offset is taken off both x here, once per word, and the
-  // reciprocal slopes get their last bit of normalization.
+  // The reciprocal slopes get their last bit of normalization here.
   logic        head_end;
   logic [10:0] head_start_row;
   logic [16:0] head_left_quotient;
@@ -123,17 +123,17 @@ module rast_tile #(
   logic [24:0] admit_x0_right;
   logic [155:0] admit_entry;
 
-  assign head_end = head_entry[161];
-  assign head_start_row = head_entry[160:150];
+  assign head_end = head_entry[163];
+  assign head_start_row = head_entry[162:152];
   assign head_left_quotient = head_entry[45:29];
   assign head_right_quotient = head_entry[28:12];
   assign admit_left_fraction = head_left_quotient[16] ? head_left_quotient[15:1] : head_left_quotient[14:0];
   assign admit_right_fraction = head_right_quotient[16] ? head_right_quotient[15:1] : head_right_quotient[14:0];
   assign admit_left_exponent = head_entry[11:6] + 6'(head_left_quotient[16]);
   assign admit_right_exponent = head_entry[5:0] + 6'(head_right_quotient[16]);
-  assign admit_x0_left = {head_entry[135], head_entry[135:116], 4'b0} - {{4{offset[16]}}, offset, 4'b0};
-  assign admit_x0_right = {head_entry[115], head_entry[115:96], 4'b0} - {{4{offset[16]}}, offset, 4'b0};
-  assign admit_entry = {head_entry[149:136], admit_right_exponent, admit_left_exponent, admit_right_fraction,
+  assign admit_x0_left = {head_entry[137:117], 4'b0};
+  assign admit_x0_right = {head_entry[116:96], 4'b0};
+  assign admit_entry = {head_entry[151:138], admit_right_exponent, admit_left_exponent, admit_right_fraction,
                         admit_left_fraction, head_entry[70:46], head_entry[95:71], admit_x0_right, admit_x0_left};
 
   // ACTIVE-EDGE TABLE
@@ -205,18 +205,20 @@ module rast_tile #(
   );
 
   // ROW PIPELINE TOKENS
-  // Entry stage, coverage stages 1 to 4, and the accumulate stage 5, which
-  // also forms the mirror bits of a row's last slot.
+  // Entry stage, setup stage 1, coverage stages 2 to 4, code stage 5 and the
+  // accumulate stage 6, which also forms the mirror bits of a row's last slot.
   logic valid1;
   logic valid2;
   logic valid3;
   logic valid4;
   logic valid5;
+  logic valid6;
   logic last1;
   logic last2;
   logic last3;
   logic last4;
   logic last5;
+  logic last6;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,11 +227,13 @@ module rast_tile #(
       valid3 <= 1'b0;
       valid4 <= 1'b0;
       valid5 <= 1'b0;
+      valid6 <= 1'b0;
       last1 <= 1'b0;
       last2 <= 1'b0;
       last3 <= 1'b0;
       last4 <= 1'b0;
       last5 <= 1'b0;
+      last6 <= 1'b0;
       frag_valid <= 1'b0;
       feed_credit <= 1'b0;
     end else begin
@@ -238,12 +242,14 @@ module rast_tile #(
       valid3 <= valid2;
       valid4 <= valid3;
       valid5 <= valid4;
+      valid6 <= valid5;
       last1 <= read_last;
       last2 <= last1;
       last3 <= last2;
       last4 <= last3;
       last5 <= last4;
-      frag_valid <= last5;
+      last6 <= last5;
+      frag_valid <= last6;
       feed_credit <= staging_pop;
     end
   end
@@ -253,10 +259,12 @@ module rast_tile #(
   logic        height_clk2;
   logic        height_clk3;
   logic        height_clk4;
+  logic        height_clk5;
   logic [12:0] height1;
   logic [12:0] height2;
   logic [12:0] height3;
-  logic [13:0] height4;
+  logic [12:0] height4;
+  logic [13:0] height5;
 
   rast_clock_gate u_height_gate1 (
     .clk         (clk),
@@ -286,6 +294,13 @@ module rast_tile #(
     .gated_clk   (height_clk4)
   );
 
+  rast_clock_gate u_height_gate5 (
+    .clk         (clk),
+    .enable      (valid4),
+    .test_enable (scan_en),
+    .gated_clk   (height_clk5)
+  );
+
   always_ff @(posedge height_clk1) begin
     height1 <= read_height;
     back_aux <= read_aux - 13'd1;
@@ -300,7 +315,11 @@ module rast_tile #(
   end
 
   always_ff @(posedge height_clk4) begin
-    height4 <= {height3, 1'b0};
+    height4 <= height3;
+  end
+
+  always_ff @(posedge height_clk5) begin
+    height5 <= {height4, 1'b0};
   end
 
   // EDGE SETUP
@@ -324,12 +343,13 @@ module rast_tile #(
     .valid1     (valid1),
     .valid2     (valid2),
     .valid3     (valid3),
+    .valid4     (valid4),
     .x0         (read_entry[24:0]),
     .slope      (read_entry[74:50]),
     .fraction   (read_entry[114:100]),
     .exponent   (read_entry[135:130]),
     .height2    (height2),
-    .height3    (height3),
+    .height4    (height4),
     .back_x        (back_x_left),
     .back_slope    (back_slope_left),
     .back_fraction (back_fraction_left),
@@ -349,12 +369,13 @@ module rast_tile #(
     .valid1     (valid1),
     .valid2     (valid2),
     .valid3     (valid3),
+    .valid4     (valid4),
     .x0         (read_entry[49:25]),
     .slope      (read_entry[99:75]),
     .fraction   (read_entry[129:115]),
     .exponent   (read_entry[141:136]),
     .height2    (height2),
-    .height3    (height3),
+    .height4    (height4),
     .back_x        (back_x_right),
     .back_slope    (back_slope_right),
     .back_fraction (back_fraction_right),
@@ -377,7 +398,7 @@ module rast_tile #(
 
   rast_clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (valid3),
+    .enable      (valid4),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
@@ -407,7 +428,7 @@ module rast_tile #(
   logic        accumulator_clear;
   logic [63:0] mirror;
 
-  assign accumulator_clear = last5 || frame_start || !rst_n;
+  assign accumulator_clear = last6 || frame_start || !rst_n;
 
   for (genvar g = 0; g < 8; g++) begin : g_group
     logic code_clk;
@@ -416,21 +437,21 @@ module rast_tile #(
 
     rast_clock_gate u_code_gate (
       .clk         (clk),
-      .enable      (valid4),
+      .enable      (valid5 || valid6 || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (code_clk)
     );
 
     rast_clock_gate u_accumulate_gate (
       .clk         (clk),
-      .enable      (valid5 || accumulator_clear),
+      .enable      (valid6 || accumulator_clear),
       .test_enable (scan_en),
       .gated_clk   (accumulate_clk)
     );
 
     rast_clock_gate u_mirror_gate (
       .clk         (clk),
-      .enable      (last5 || !rst_n),
+      .enable      (last6 || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (mirror_clk)
     );
@@ -442,11 +463,11 @@ module rast_tile #(
         .code_clk          (code_clk),
         .accumulate_clk    (accumulate_clk),
         .mirror_clk        (mirror_clk),
-        .accumulate        (valid5),
+        .code_valid        (valid5),
         .clear             (accumulator_clear),
-        .row_end           (last5),
+        .row_end           (last6),
         .reset             (!rst_n),
-        .height            (height4),
+        .height            (height5),
         .right_first       (right_first),
         .right_second      (right_second),
         .right_group       (right_group[g]),

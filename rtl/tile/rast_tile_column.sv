@@ -1,9 +1,9 @@
 // One mirror column: covered area code, saturating accumulator and threshold.
 module rast_tile_column (
-  input  logic        code_clk,         // gated: third coverage stage holds an entry
+  input  logic        code_clk,         // gated: code or accumulate stage holds an entry, or reset
   input  logic        accumulate_clk,   // gated: accumulate or clear
   input  logic        mirror_clk,       // gated: row end or reset
-  input  logic        accumulate,       // add the code this cycle
+  input  logic        code_valid,       // the code stage holds an entry
   input  logic        clear,            // load the accumulator's start value this cycle
   input  logic        row_end,          // the row's last slot: load the mirror bit
   input  logic        reset,
@@ -62,7 +62,6 @@ module rast_tile_column (
   logic [13:0] majority;
   logic [13:0] partial_carry;
   logic [13:0] area;
-  logic        area_carry;
 
   assign right_p = ({14{right_outside}} & height) | ({14{right_low_end}} & right_first) | ({14{right_inside}} & right_group) | ({14{right_high_end}} & right_second);
   assign left_p = ({14{left_low_end}} & left_first) | ({14{left_inside}} & left_group) | ({14{left_high_end}} & left_second);
@@ -74,13 +73,7 @@ module rast_tile_column (
   assign majority = (right_p & left_p_inverted) | (right_p & steps) | (left_p_inverted & steps);
   assign partial_carry = {majority[12:0], 1'b1};
 
-  rast_tile_adder #(.W(14)) u_area (
-    .a         (partial_sum),
-    .b         (partial_carry),
-    .carry_in  (1'b0),
-    .sum       (area),
-    .carry_out (area_carry)
-  );
+  assign area = partial_sum + partial_carry;
 
   // CODE
   // The area lies in -1/2 .. 3/2 modulo 2: at least 3/2 is negative. Where
@@ -102,10 +95,16 @@ module rast_tile_column (
     end
   end
 
+  // The code register is cleared behind every entry, so the accumulator can
+  // add it in every cycle without a select.
   logic [9:0] code_q;
 
   always_ff @(posedge code_clk) begin
-    code_q <= code;
+    if (!code_valid) begin
+      code_q <= '0;
+    end else begin
+      code_q <= code;
+    end
   end
 
   // ACCUMULATOR AND THRESHOLD
@@ -126,9 +125,7 @@ module rast_tile_column (
   );
 
   always_comb begin
-    if (!accumulate) begin
-      row_total = total;
-    end else if (sum_carry) begin
+    if (sum_carry) begin
       row_total = 10'h3ff;
     end else begin
       row_total = sum;

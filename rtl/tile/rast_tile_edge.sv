@@ -3,21 +3,22 @@ module rast_tile_edge (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        read_valid,       // entry stage holds an entry
-  input  logic        valid1,           // coverage stages 1 to 3 hold an entry
-  input  logic        valid2,
+  input  logic        valid1,           // setup stage holds an entry
+  input  logic        valid2,           // coverage stages 1 to 3 hold an entry
   input  logic        valid3,
+  input  logic        valid4,
   input  logic [24:0] x0,               // x at the top of the row part, 16 fraction bits
   input  logic [24:0] slope,            // x at the bottom minus x at the top
   input  logic [14:0] fraction,         // reciprocal slope mantissa, hidden one
   input  logic [5:0]  exponent,         // reciprocal slope exponent, signed
-  input  logic [12:0] height2,          // row part height, 12 fraction bits, stage 2
-  input  logic [12:0] height3,          // the same, stage 3
-  output logic [24:0] back_x,           // stage 1: x at the bottom, for the write-back
+  input  logic [12:0] height2,          // row part height, 12 fraction bits, stage 1
+  input  logic [12:0] height4,          // the same, stage 3
+  output logic [24:0] back_x,           // setup stage: x at the bottom, for the write-back
   output logic [24:0] back_slope,
   output logic [14:0] back_fraction,
   output logic [5:0]  back_exponent,
   output logic [13:0] ramp_step [8],    // stage 3: B(j), j times the reciprocal slope
-  output logic [13:0] ramp_group [8],   // stage 4: A(i), ramp at column 8i, 13 fraction bits, modulo 2
+  output logic [13:0] ramp_group [8],   // code stage: A(i), ramp at column 8i, 13 fraction bits, modulo 2
   output logic [13:0] first,            // area at the low end column
   output logic [13:0] second,           // area at the high end column
   output logic [64:0] past_low,         // bit c+1: column c is at or right of the low end
@@ -33,18 +34,7 @@ module rast_tile_edge (
   logic        rising;
   logic [24:0] low;
   logic [24:0] high;
-  logic [8:0]  low_column;
-  logic [8:0]  high_column;
-  logic [15:0] low_fraction;
-  logic [15:0] high_fraction;
-  logic [15:0] low_negated;
-  logic [16:0] low_span;            // 16 fraction bits, one when the low fraction is zero
-  logic        same;
-  logic [16:0] low_operand;         // the low span, or the two fractions summed when both ends share a column
   logic [15:0] mantissa;
-  logic signed [6:0] shift;
-  logic [14:0] low_scaled;
-  logic [14:0] high_scaled;
   logic [22:0] step;                // reciprocal slope, 22 fraction bits, below 2
 
   assign x1 = x0 + slope;
@@ -53,31 +43,7 @@ module rast_tile_edge (
   assign rising = !slope[24];
   assign low = rising ? x0 : x1;
   assign high = rising ? x1 : x0;
-  assign low_column = low[24:16];
-  assign high_column = high[24:16];
-  assign low_fraction = low[15:0];
-  assign high_fraction = high[15:0];
-  assign low_negated = rising ? x0_negated : x1_negated;
-  assign low_span = {low_negated == 16'd0, low_negated};
-  assign same = low_column == high_column;
-  assign low_operand = same ? {1'b0, low_fraction} + {1'b0, high_fraction} : low_span;
   assign mantissa = {1'b1, fraction};
-  assign shift = 7'($signed(exponent)) - 7'sd1;
-
-  // The spans are scaled by 2^exponent before the crossing-height product,
-  // so a steep edge keeps its small span in full and the product stays below
-  // one wherever it is used.
-  rast_tile_edge_scale u_low_scale (
-    .value  (low_span),
-    .shift  (shift),
-    .scaled (low_scaled)
-  );
-
-  rast_tile_edge_scale u_high_scale (
-    .value  ({1'b0, high_fraction}),
-    .shift  (shift),
-    .scaled (high_scaled)
-  );
 
   // The ramp is used only where the edge crosses a whole column, where the
   // reciprocal slope is below one.
@@ -89,8 +55,76 @@ module rast_tile_edge (
     end
   end
 
+  logic        clk0;
+  logic [8:0]  low_column0;
+  logic [8:0]  high_column0;
+  logic [15:0] low_fraction0;
+  logic [15:0] high_fraction0;
+  logic [15:0] low_negated0;
+  logic        same0;
+  logic [15:0] mantissa0;
+  logic [5:0]  exponent0;
+  logic [22:0] step0;
+
+  rast_clock_gate u_gate0 (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk0)
+  );
+
+  always_ff @(posedge clk0) begin
+    back_x <= x1;
+    back_slope <= slope;
+    back_fraction <= fraction;
+    back_exponent <= exponent;
+    low_column0 <= low[24:16];
+    high_column0 <= high[24:16];
+    low_fraction0 <= low[15:0];
+    high_fraction0 <= high[15:0];
+    low_negated0 <= rising ? x0_negated : x1_negated;
+    same0 <= low[24:16] == high[24:16];
+    mantissa0 <= mantissa;
+    exponent0 <= exponent;
+    step0 <= step;
+  end
+
+  // SETUP STAGE
+  logic [16:0] low_span;            // 16 fraction bits, one when the low fraction is zero
+  logic [16:0] low_operand;         // the low span, or the two fractions summed when both ends share a column
+  logic signed [6:0] shift;
+  logic [14:0] low_scaled;
+  logic [14:0] high_scaled;
+  logic [15:0] low_multiplier;
+  logic [14:0] low_multiplicand;
+
+  assign low_span = {low_negated0 == 16'd0, low_negated0};
+  assign low_operand = same0 ? {1'b0, low_fraction0} + {1'b0, high_fraction0} : low_span;
+  assign shift = 7'($signed(exponent0)) - 7'sd1;
+
+  // The spans are scaled by 2^exponent before the crossing-height product,
+  // so a steep edge keeps its small span in full and the product stays below
+  // one wherever it is used.
+  rast_tile_edge_scale u_low_scale (
+    .value  (low_span),
+    .shift  (shift),
+    .scaled (low_scaled)
+  );
+
+  rast_tile_edge_scale u_high_scale (
+    .value  ({1'b0, high_fraction0}),
+    .shift  (shift),
+    .scaled (high_scaled)
+  );
+
+  // Where both ends share a column, the low product passes the summed
+  // fractions through unchanged, so the end-area stage needs no multiplexer.
+  assign low_multiplier = same0 ? low_operand[16:1] : {1'b0, low_scaled};
+  assign low_multiplicand = same0 ? 15'h4000 : mantissa0[15:1];
+
   logic        clk1;
-  logic [14:0] low_scaled1;
+  logic [15:0] low_scaled1;
+  logic [14:0] low_mantissa1;
   logic [14:0] high_scaled1;
   logic [14:0] mantissa1;
   logic [22:0] step1;
@@ -102,38 +136,35 @@ module rast_tile_edge (
 
   rast_clock_gate u_gate1 (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (valid1),
     .test_enable (scan_en),
     .gated_clk   (clk1)
   );
 
   always_ff @(posedge clk1) begin
-    back_x <= x1;
-    back_slope <= slope;
-    back_fraction <= fraction;
-    back_exponent <= exponent;
-    low_scaled1 <= low_scaled;
+    low_scaled1 <= low_multiplier;
+    low_mantissa1 <= low_multiplicand;
     high_scaled1 <= high_scaled;
-    mantissa1 <= mantissa[15:1];
-    step1 <= step;
-    low_column1 <= low_column;
-    high_column1 <= high_column;
+    mantissa1 <= mantissa0[15:1];
+    step1 <= step0;
+    low_column1 <= low_column0;
+    high_column1 <= high_column0;
     low_operand1 <= low_operand;
-    high_fraction1 <= high_fraction;
-    same1 <= same;
+    high_fraction1 <= high_fraction0;
+    same1 <= same0;
   end
 
   // STAGE 1: CROSSING HEIGHTS
   // The crossing heights are the span times the reciprocal slope, 15 fraction bits.
-  logic [21:0] low_product;
+  logic [22:0] low_product;
   logic [21:0] high_product;
   logic [22:0] column_product;
   logic [6:0]  low_clamped;
   logic [6:0]  high_clamped;
 
-  rast_tile_multiplier #(.AW(15), .BW(15), .LSB(8)) u_low_height (
+  rast_tile_multiplier #(.AW(16), .BW(15), .LSB(8)) u_low_height (
     .a       (low_scaled1),
-    .b       (mantissa1),
+    .b       (low_mantissa1),
     .product (low_product)
   );
 
@@ -168,13 +199,21 @@ module rast_tile_edge (
     end
   end
 
+  // The end-area factor and the intercept terms that need only the step are
+  // formed here, beside the products.
+  logic [16:0] low_factor;
+  logic [22:0] correction;
+
+  assign low_factor = same1 ? {height2, 4'b0} : low_operand1;
+  assign correction = (high_column1[8] ? {step1[13:0], 9'b0} : 23'd0) + {1'b0, step1[22:1]};
+
   logic        clk2;
   logic [15:0] low_height2;
   logic [15:0] high_height2;
   logic [22:0] column_product2;
-  logic        high_negative2;
+  logic [22:0] correction2;
   logic [22:0] step2;
-  logic [16:0] low_operand2;
+  logic [16:0] low_factor2;
   logic [15:0] high_fraction2;
   logic        same2;
   logic [6:0]  low_clamped2;
@@ -182,7 +221,7 @@ module rast_tile_edge (
 
   rast_clock_gate u_gate2 (
     .clk         (clk),
-    .enable      (valid1),
+    .enable      (valid2),
     .test_enable (scan_en),
     .gated_clk   (clk2)
   );
@@ -191,9 +230,9 @@ module rast_tile_edge (
     low_height2 <= low_product[21:6];
     high_height2 <= high_product[21:6];
     column_product2 <= column_product;
-    high_negative2 <= high_column1[8];
+    correction2 <= correction;
     step2 <= step1;
-    low_operand2 <= low_operand1;
+    low_factor2 <= low_factor;
     high_fraction2 <= high_fraction1;
     same2 <= same1;
     low_clamped2 <= low_clamped;
@@ -202,35 +241,37 @@ module rast_tile_edge (
 
   // STAGE 2: END-AREA PRODUCTS AND RAMP INTERCEPT
   // The same multiplier gives the low end area, or the whole area when both
-  // ends fall in one column. Both products are taken to 13 fraction bits.
+  // ends fall in one column. Both products are taken to 13 fraction bits
+  // and left in carry-save form, with a sign bit on top, for the next stage.
   // Inside the edge the area is K - c rs, with K = rs (high - 1/2); modulo 2
   // K = high_column rs + high_height - rs/2.
-  logic [16:0] low_factor;
-  logic [15:0] low_multiplicand;
-  logic [19:0] low_area_product;
-  logic [18:0] high_area_product;
+  logic [20:0] low_area_sum;
+  logic [20:0] low_area_carry;
+  logic [19:0] high_area_sum;
+  logic [19:0] high_area_carry;
   logic [22:0] intercept;
 
-  assign low_factor = same2 ? {height2, 4'b0} : low_operand2;
-  assign low_multiplicand = same2 ? low_operand2[16:1] : low_height2;
-
-  rast_tile_multiplier #(.AW(17), .BW(16), .LSB(13)) u_low_area (
-    .a       (low_factor),
-    .b       (low_multiplicand),
-    .product (low_area_product)
+  rast_tile_multiplier #(.AW(17), .BW(16), .LSB(13), .MSB(33), .CARRY_SAVE(1'b1)) u_low_area (
+    .a       (low_factor2),
+    .b       (low_height2),
+    .product (low_area_sum),
+    .carry   (low_area_carry)
   );
 
-  rast_tile_multiplier #(.AW(16), .BW(16), .LSB(13)) u_high_area (
+  rast_tile_multiplier #(.AW(16), .BW(16), .LSB(13), .MSB(32), .CARRY_SAVE(1'b1)) u_high_area (
     .a       (high_fraction2),
     .b       (high_height2),
-    .product (high_area_product)
+    .product (high_area_sum),
+    .carry   (high_area_carry)
   );
 
-  assign intercept = column_product2 - (high_negative2 ? {step2[13:0], 9'b0} : 23'd0) - {1'b0, step2[22:1]} + {high_height2, 7'b0};
+  assign intercept = column_product2 + {high_height2, 7'b0} - correction2;
 
   logic        clk3;
-  logic [19:0] low_area3;
-  logic [18:0] high_area3;
+  logic [20:0] low_area_sum3;
+  logic [20:0] low_area_carry3;
+  logic [19:0] high_area_sum3;
+  logic [19:0] high_area_carry3;
   logic        same3;
   logic [16:0] intercept3;
   logic [22:0] step3;
@@ -239,14 +280,16 @@ module rast_tile_edge (
 
   rast_clock_gate u_gate3 (
     .clk         (clk),
-    .enable      (valid2),
+    .enable      (valid3),
     .test_enable (scan_en),
     .gated_clk   (clk3)
   );
 
   always_ff @(posedge clk3) begin
-    low_area3 <= low_area_product;
-    high_area3 <= high_area_product;
+    low_area_sum3 <= low_area_sum;
+    low_area_carry3 <= low_area_carry;
+    high_area_sum3 <= high_area_sum;
+    high_area_carry3 <= high_area_carry;
     same3 <= same2;
     intercept3 <= intercept[22:6];
     step3 <= step2;
@@ -258,6 +301,10 @@ module rast_tile_edge (
   // c = 8i + j splits the ramp into a group term A(i) = K - 8i rs and a step
   // term B(j) = j rs. The group terms need 13 fraction bits, so they are
   // formed on bits 22:6.
+  logic [20:0] low_area_total;
+  logic [19:0] high_area_total;
+  logic [19:0] low_area3;
+  logic [18:0] high_area3;
   logic [19:0] low_remainder;
   logic [13:0] first_area;
   logic [13:0] second_area;
@@ -266,7 +313,13 @@ module rast_tile_edge (
   logic [64:0] past_low_mask;
   logic [64:0] past_high_mask;
 
-  assign low_remainder = {height3, 7'b0} - low_area3;
+  // A truncated product a few units below zero is taken as zero. The
+  // remainder is formed from the two rows directly, beside the sums.
+  assign low_area_total = low_area_sum3 + low_area_carry3;
+  assign high_area_total = high_area_sum3 + high_area_carry3;
+  assign low_area3 = low_area_total[20] ? '0 : low_area_total[19:0];
+  assign high_area3 = high_area_total[19] ? '0 : high_area_total[18:0];
+  assign low_remainder = {height4, 7'b0} - low_area_sum3[19:0] - low_area_carry3[19:0];
   assign first_area = same3 ? 14'(low_area3 >> 6) : 14'(low_remainder >> 6);
   assign second_area = same3 ? 14'(low_area3 >> 6) : 14'(high_area3 >> 6);
 
@@ -298,7 +351,7 @@ module rast_tile_edge (
 
   rast_clock_gate u_gate4 (
     .clk         (clk),
-    .enable      (valid3),
+    .enable      (valid4),
     .test_enable (scan_en),
     .gated_clk   (clk4)
   );

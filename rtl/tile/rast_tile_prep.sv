@@ -7,7 +7,8 @@ module rast_tile_prep (
   input  logic         in_end,
   input  logic [127:11] in_word,
   input  logic [2:0]   in_slot,          // staging slot that takes the word
-  output logic [115:0] payload,          // end, start row, partial, aux, left x, right x, left slope, right slope
+  input  logic [16:0]  offset,           // stage offset of the frame
+  output logic [117:0] payload,          // end, start row, partial, aux, left x, right x, left slope, right slope
   output logic         reciprocal_valid,
   output logic [2:0]   reciprocal_slot,
   output logic [45:0]  reciprocal        // left and right quotients and exponents
@@ -27,10 +28,14 @@ module rast_tile_prep (
   logic [19:0] right_b;
   logic [20:0] left_span;
   logic [20:0] right_span;
+  logic [20:0] left_span_negated;
+  logic [20:0] right_span_negated;
   logic [24:0] left_slope;
   logic [24:0] right_slope;
-  logic [24:0] left_negated;
-  logic [24:0] right_negated;
+  logic [24:0] left_run_slope;
+  logic [24:0] right_run_slope;
+  logic [24:0] left_run_negated;
+  logic [24:0] right_run_negated;
   logic [23:0] left_width;
   logic [23:0] right_width;
   logic [12:0] height;
@@ -46,16 +51,38 @@ module rast_tile_prep (
   assign right_b = in_word[30:11];
   assign left_span = {left_b[19], left_b} - {left_a[19], left_a};
   assign right_span = {right_b[19], right_b} - {right_a[19], right_a};
-  assign left_slope = partial ? {left_span, 4'b0} : {in_word[64], in_word[64:41]};
-  assign right_slope = partial ? {right_span, 4'b0} : {in_word[40], in_word[40:17]};
-  assign left_negated = -left_slope;
-  assign right_negated = -right_slope;
-  assign left_width = left_slope[24] ? left_negated[23:0] : left_slope[23:0];
-  assign right_width = right_slope[24] ? right_negated[23:0] : right_slope[23:0];
+  assign left_run_slope = {in_word[64], in_word[64:41]};
+  assign right_run_slope = {in_word[40], in_word[40:17]};
+  assign left_slope = partial ? {left_span, 4'b0} : left_run_slope;
+  assign right_slope = partial ? {right_span, 4'b0} : right_run_slope;
+
+  // Both signs of every slope are formed side by side, so the width is one
+  // adder deep.
+  assign left_span_negated = {left_a[19], left_a} - {left_b[19], left_b};
+  assign right_span_negated = {right_a[19], right_a} - {right_b[19], right_b};
+  assign left_run_negated = -left_run_slope;
+  assign right_run_negated = -right_run_slope;
+
+  always_comb begin
+    if (partial) begin
+      left_width = left_span[20] ? {left_span_negated[19:0], 4'b0} : {left_span[19:0], 4'b0};
+      right_width = right_span[20] ? {right_span_negated[19:0], 4'b0} : {right_span[19:0], 4'b0};
+    end else begin
+      left_width = left_run_slope[24] ? left_run_negated[23:0] : left_run_slope[23:0];
+      right_width = right_run_slope[24] ? right_run_negated[23:0] : right_run_slope[23:0];
+    end
+  end
   assign height = partial ? fraction_b - fraction_a : 13'd4096;
   assign aux = partial ? height : {2'b0, in_word[115:105]};
 
-  assign payload = {in_end, start_row, partial, aux, left_a, right_a, left_slope, right_slope};
+  // The stage offset is taken off both x here. Words reach the tile only
+  // after the frame start has latched the offset.
+  logic [20:0] left_x;
+  logic [20:0] right_x;
+
+  assign left_x = {left_a[19], left_a} - {{4{offset[16]}}, offset};
+  assign right_x = {right_a[19], right_a} - {{4{offset[16]}}, offset};
+  assign payload = {in_end, start_row, partial, aux, left_x, right_x, left_slope, right_slope};
 
   // An end marker needs no reciprocal.
   logic        word_valid;
@@ -218,8 +245,17 @@ module rast_tile_prep (
   logic [17:0] left_reciprocal;
   logic [17:0] right_reciprocal;
 
-  assign left_step = left_slope_reg * left_delta;
-  assign right_step = right_slope_reg * right_delta;
+  rast_tile_multiplier #(.AW(11), .BW(10)) u_left_interpolation (
+    .a       (left_slope_reg),
+    .b       (left_delta),
+    .product (left_step)
+  );
+
+  rast_tile_multiplier #(.AW(11), .BW(10)) u_right_interpolation (
+    .a       (right_slope_reg),
+    .b       (right_delta),
+    .product (right_step)
+  );
   assign left_reciprocal = left_base_table - 18'(left_step >> 10);
   assign right_reciprocal = right_base_table - 18'(right_step >> 10);
 

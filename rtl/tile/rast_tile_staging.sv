@@ -6,14 +6,14 @@ module rast_tile_staging #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         push,
-  input  logic [115:0] push_payload,
+  input  logic [117:0] push_payload,
   output logic [2:0]   push_slot,
   input  logic         fill,
   input  logic [2:0]   fill_slot,
   input  logic [45:0]  fill_reciprocal,
   input  logic         pop,
   output logic         head_valid,
-  output logic [161:0] head_entry
+  output logic [163:0] head_entry
 );
 
   // A word is pushed as it arrives and gets its reciprocal slopes five
@@ -23,7 +23,7 @@ module rast_tile_staging #(
   logic [PW-1:0] write_pointer;
   logic [PW-1:0] read_pointer;
   logic [PW:0]   count;
-  logic [161:0]  entries [DEPTH];
+  logic [163:0]  entries [DEPTH];
   logic [DEPTH-1:0] ready;
 
   // POINTERS
@@ -51,7 +51,7 @@ module rast_tile_staging #(
     logic         take_fill;
     logic         payload_clk;
     logic         reciprocal_clk;
-    logic [115:0] payload;
+    logic [117:0] payload;
     logic [45:0]  slopes;
 
     assign take_push = push && write_pointer == PW'(k);
@@ -84,7 +84,7 @@ module rast_tile_staging #(
       if (!rst_n) begin
         ready[k] <= 1'b0;
       end else if (take_push) begin
-        ready[k] <= push_payload[115];
+        ready[k] <= push_payload[117];
       end else if (take_fill) begin
         ready[k] <= 1'b1;
       end
@@ -93,7 +93,27 @@ module rast_tile_staging #(
     assign entries[k] = {payload, slopes};
   end
 
+  // HEAD
+  // The read pointer selects 164 entry bits, so it is kept in four copies,
+  // one for each slice of the entry, to keep the select fan-out low. The
+  // copies are marked keep so that synthesis does not merge them again.
+  localparam int SLICES = 4;
+  localparam int SW = 41;
+
   assign head_valid = count != '0 && ready[read_pointer];
-  assign head_entry = entries[read_pointer];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic [PW-1:0] pointer_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer_copy <= '0;
+      end else if (pop) begin
+        pointer_copy <= (pointer_copy == PW'(DEPTH - 1)) ? '0 : pointer_copy + 1'b1;
+      end
+    end
+
+    assign head_entry[SW*s +: SW] = entries[pointer_copy][SW*s +: SW];
+  end
 
 endmodule

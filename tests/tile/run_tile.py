@@ -257,6 +257,13 @@ def main():
     print(result.stdout.strip())
     bench_ok = result.returncode == 0 and "ERRORS 0" in result.stdout
 
+    # The top adds two cycles after the fragment register, and the
+    # specification's limit from a row's last entry to row_valid is nine.
+    latency = [line.split()[-1] for line in result.stdout.split("\n") if line.startswith("LATENCY")]
+    if not latency or int(latency[0]) > 7:
+        print(f"FAIL latency from the last entry to frag_valid above 7: {latency}")
+        bench_ok = False
+
     # CHECK
     failures = 0
     for index, case in enumerate(cases):

@@ -101,11 +101,43 @@ module tile_tb;
   end
 
   always @(posedge clk) begin
-    if (rst_n && dut.last5 && totals_file != 0) begin
+    if (rst_n && dut.last6 && totals_file != 0) begin
       for (int c = 0; c < 64; c++) begin
         $fwrite(totals_file, "%0d ", totals[c]);
       end
       $fwrite(totals_file, "\n");
+    end
+  end
+
+  // AREA PROBE
+  // With +areas=FILE, the raw area and the empty flag of every column for
+  // every entry, for the error study.
+  logic [13:0] areas [64];
+  logic [63:0] empties;
+  string       areas_name;
+  int          areas_file;
+
+  for (genvar g = 0; g < 8; g++) begin : g_area_group
+    for (genvar j = 0; j < 8; j++) begin : g_area_column
+      assign areas[8 * g + j] = dut.g_group[g].g_column[j].u_column.area;
+      assign empties[8 * g + j] = dut.g_group[g].g_column[j].u_column.empty;
+    end
+  end
+
+  initial begin
+    areas_file = 0;
+    if ($value$plusargs("areas=%s", areas_name)) begin
+      areas_file = $fopen(areas_name, "w");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && dut.valid5 && areas_file != 0) begin
+      $fwrite(areas_file, "%016x", empties);
+      for (int c = 0; c < 64; c++) begin
+        $fwrite(areas_file, " %04x", areas[c]);
+      end
+      $fwrite(areas_file, "\n");
     end
   end
 
@@ -280,6 +312,9 @@ module tile_tb;
     end
     $fclose(list_file);
     $display("LATENCY last slot to frag_valid: min %0d max %0d", latency_min, latency_max);
+    if (areas_file != 0) begin
+      $fclose(areas_file);
+    end
     $display("CASES %0d ERRORS %0d", case_index, errors);
     $finish;
   end
