@@ -1,0 +1,48 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+
+CI_TILE = $(FLOW_WORK)/ci/results/asap7/rast_tile/base
+CI_TOP_WORK = $(FLOW_WORK)/ci-top
+CI_TOP = $(CI_TOP_WORK)/results/asap7/rast_top/base
+
+.PHONY: all test model cases lock bench early-tile early-top tile top clean
+
+all: test
+
+# CHECKS RUN BY CI
+# The three groups share no files, so make -j runs them side by side.
+test: model lock
+	$(MAKE) --no-print-directory -j 3 bench early-tile early-top
+
+model:
+	$(PYTHON) model/rast_model.py --selftest
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run signoff/rast_top.toml --only lock,design,bench,mutants --out build/signoff-bench
+
+early-tile:
+	$(MAKE) --no-print-directory flow-ci FLOW_CORES=6
+	$(SIGNOFF) run signoff/rast_tile.toml --early $(CI_TILE)/3_3_place_gp.odb
+
+# The tile is a black box here, so the top's own constraints are judged
+# without its views.
+early-top:
+	$(MAKE) --no-print-directory flow-top-synth-only FLOW_WORK=$(CI_TOP_WORK) FLOW_CORES=2
+	mkdir -p $(CI_TOP_WORK)/no-tile-views
+	$(SIGNOFF) run signoff/rast_top.toml --early $(CI_TOP)/1_2_yosys.v -D tile_views=$(CI_TOP_WORK)/no-tile-views
+
+# IMPLEMENTATION
+tile: flow-tile-place flow-tile-check flow-tile-report flow-tile-image
+
+top: flow-top-place flow-top-check flow-top-report flow-top-image
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,43 @@
+# CLOCKS
+set clk_period 888.9
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST MODE
+# Scan enable is held low in functional sign-off only. The flow leaves it free,
+# so that the scan shift paths are timed at speed and get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 10 $outputs
+
+# The clock port gets its driver in sign-off only. The flow writes the tile's
+# timing views, and write_timing_model would add that driver's delay to every
+# arc of them.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
+# PORT BUDGETS
+# Every tile port is registered on both sides, 40% of the period inside the
+# tile and 60% outside.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set outside_delay [expr {0.6 * $clk_period}]
+
+set_input_delay {*}$outside -max $outside_delay $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $outside_delay $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,98 @@
+# CLOCKS
+set clk_period 888.9
+set fabric_period 2000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name fab_clk -period $fabric_period [get_ports fab_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM model has only a typical view, so it gets a 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# TEST MODE
+# Scan mode is low in functional operation, so the reset synchronizers pass
+# their resets and no path starts at the test mode pin.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Scan enable is held low in functional sign-off only. The flow leaves it free,
+# so that the scan shift paths are timed at speed and get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the registers once the tree is
+# built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival fab_clk]
+
+# INGRESS, FAB_CLK
+set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$fabric -max 1000 $ingress_inputs
+set_input_delay {*}$fabric -min 0 $ingress_inputs
+set_output_delay {*}$fabric -max 1000 [get_ports s_axis_tready]
+set_output_delay {*}$fabric -min 0 [get_ports s_axis_tready]
+
+# ROW OUTPUT, CLK
+set row_outputs [get_ports {row_data[*] row_valid row_last}]
+set_input_delay {*}$core -max 360 [get_ports row_ready]
+set_input_delay {*}$core -min 0 [get_ports row_ready]
+set_output_delay {*}$core -max 360 $row_outputs
+set_output_delay {*}$core -min 0 $row_outputs
+
+# STATUS, CLK
+set_output_delay {*}$core -max 360 [get_ports sts_*]
+set_output_delay {*}$core -min 0 [get_ports sts_*]
+
+# TEST PORTS
+# Chains 0 to 69 shift in clk and chains 70 and 71 in fab_clk. Each side of a
+# test port gets 20% of its clock's period.
+set core_test_inputs [get_ports scan_en]
+set core_test_outputs {}
+for {set chain 0} {$chain < 70} {incr chain} {
+  lappend core_test_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_test_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max [expr {0.2 * $clk_period}] $core_test_inputs
+set_input_delay {*}$core -min 0 $core_test_inputs
+set_output_delay {*}$core -max [expr {0.2 * $clk_period}] $core_test_outputs
+set_output_delay {*}$core -min 0 $core_test_outputs
+
+set fabric_test_inputs [get_ports {scan_in[70] scan_in[71]}]
+set fabric_test_outputs [get_ports {scan_out[70] scan_out[71]}]
+set_input_delay {*}$fabric -max [expr {0.2 * $fabric_period}] $fabric_test_inputs
+set_input_delay {*}$fabric -min 0 $fabric_test_inputs
+set_output_delay {*}$fabric -max [expr {0.2 * $fabric_period}] $fabric_test_outputs
+set_output_delay {*}$fabric -min 0 $fabric_test_outputs
+
+# ASYNCHRONOUS RESETS
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
+
+# Both resets assert asynchronously and are released through a synchronizer in
+# their own domain, so only their wire delay is bounded, to one core period.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}] $clk_period
+set_false_path -hold -from [get_ports {rst_n fab_rst_n}]
+
+# CLOCK CROSSINGS
+# The ingress FIFO passes Gray-coded pointers and its data between the
+# asynchronous clocks, and each synchronized reset is synchronized again into
+# the other domain. These paths are bounded to one core period without clock
+# latency, so that a pointer change settles within one cycle of either clock.
+# Hold between asynchronous clocks has no meaning.
+set_max_delay -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk] $clk_period
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]

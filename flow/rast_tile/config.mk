@@ -1,0 +1,58 @@
+RAST_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RAST_FLOW := $(RAST_HOME)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = rast_tile
+export DESIGN_NICKNAME = rast_tile
+
+# SOURCES AND CONSTRAINTS
+export SYNTH_HDL_FRONTEND = slang
+# Every storage array is built of clock-gated registers, so no memory is
+# inferred. Yosys cannot map an array whose elements are assigned one by one.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export VERILOG_FILES = $(sort $(wildcard $(RAST_HOME)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(RAST_HOME)/rtl/tile/*.sv))
+export SDC_FILE = $(RAST_FLOW)/constraints/rast_tile_func.sdc
+export RAST_SDC_FILE = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops and clock buffers are LVT. The typical corner
+# serves only the tile's timing views.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# SYNTHESIS
+# The stock adder map (FAx1, HAxp5) and the coarse ABC pass give slow
+# arithmetic at this clock, so both are left out.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+
+# FLOORPLAN
+# The outline is square and sized from the synthesized cells, with every flop
+# counted as its scan twin, at the starting utilization below.
+export RAST_UTILIZATION = 58
+export RAST_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(RAST_FLOW)/scripts/tile_outline.tcl
+export FOOTPRINT_TCL = $(RAST_FLOW)/scripts/tile_pins.tcl
+export POST_FLOORPLAN_TCL = $(RAST_FLOW)/scripts/scan_replace.tcl
+export PDN_TCL = $(RAST_FLOW)/scripts/tile_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export RAST_SCAN_CHAINS = clk 0 7
+export RAST_SCAN_BUFFER = BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/scripts/scan_stitch.tcl
+export PLACE_DENSITY = 0.68
+
+# CLOCK TREE AND REPAIR
+# Port budgets follow the built tree, so the constraints are read again after
+# the tree, ahead of timing repair.
+export HOLD_SLACK_MARGIN = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RAST_FLOW)/scripts/post_cts.tcl

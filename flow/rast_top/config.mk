@@ -1,0 +1,79 @@
+RAST_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RAST_FLOW := $(RAST_HOME)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = rast_top
+export DESIGN_NICKNAME = rast_top
+
+# SOURCES AND CONSTRAINTS
+# The tiles are hardened macros, read from their abstract and timing views.
+export SYNTH_HDL_FRONTEND = slang
+# Every storage array is built of clock-gated registers, so no memory is
+# inferred. Yosys cannot map an array whose elements are assigned one by one.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export VERILOG_FILES = $(sort $(wildcard $(RAST_HOME)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(RAST_HOME)/rtl/top/*.sv))
+export SDC_FILE = $(RAST_FLOW)/constraints/rast_top_func.sdc
+export RAST_SDC_FILE = $(SDC_FILE)
+
+# MACROS
+RAST_TILE_VIEWS ?= $(WORK_HOME)/results/asap7/rast_tile/base
+RAST_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(RAST_TILE_VIEWS)/rast_tile.lef
+export ADDITIONAL_LIBS = $(RAST_SRAM_LIB) $(RAST_TILE_VIEWS)/rast_tile_slow.lib
+
+# CI's early check synthesizes the top alone, with the tile a black box read
+# from its RTL, so that no tile views are needed.
+ifeq ($(RAST_TILE_BLACKBOX),1)
+export VERILOG_FILES += $(sort $(wildcard $(RAST_HOME)/rtl/tile/*.sv))
+export SYNTH_BLACKBOXES = rast_tile
+export ADDITIONAL_LIBS = $(RAST_SRAM_LIB)
+endif
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops and clock buffers are LVT. The SRAM has only a
+# typical view, which serves both corners.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAST_SRAM_LIB) $(RAST_TILE_VIEWS)/rast_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAST_SRAM_LIB) $(RAST_TILE_VIEWS)/rast_tile_fast.lib
+
+# SYNTHESIS
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+
+# FLOORPLAN
+# The outline follows from the tile and SRAM sizes and the spine's logic.
+export RAST_CHANNEL_MIN = 2.16
+export RAST_CHANNEL_MAX = 12
+export RAST_FEEDER_STRIP = 10.0
+export RAST_CENTRE_MIN = 20
+export RAST_TOP_UTILIZATION = 50
+export RAST_CORE_MARGIN = 2.16
+export RAST_TILE_KEEPOUT = 1.08
+export RAST_STRAP_PERIOD = 9.6
+export PRE_FLOORPLAN_TCL = $(RAST_FLOW)/scripts/top_outline.tcl
+export FOOTPRINT_TCL = $(RAST_FLOW)/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(RAST_FLOW)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(RAST_FLOW)/scripts/top_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(RAST_FLOW)/scripts/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export RAST_SCAN_CHAINS = clk 64 69 fab_clk 70 71
+export RAST_SCAN_BUFFER = BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/scripts/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+
+# CLOCK TREE AND REPAIR
+export HOLD_SLACK_MARGIN = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RAST_FLOW)/scripts/post_cts.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(RAST_FLOW)/scripts/layer_rc.tcl
