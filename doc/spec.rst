@@ -10,16 +10,16 @@ of 16.
 
 The block is a hard macro on ASAP7 with two levels:
 
-============  =========  ======================================================
-level         instances  contents
-============  =========  ======================================================
-``rast_tile`` 8          64 mirror columns: input register, staging FIFO,
-                         admission, active-edge table, edge stepper, coverage
-                         array, threshold, fragment output
-``rast_top``  1          ingress FIFO, parser, warp, clipper and splitter,
-                         binner, eight SRAMs with their feeders, frame
-                         sequencer, row join, status, the eight tile macros
-============  =========  ======================================================
+==============  =========  ======================================================
+level           instances  contents
+==============  =========  ======================================================
+``rast_tile``   8          64 mirror columns: input register, staging FIFO,
+                           admission, active-edge table, edge stepper, coverage
+                           array, threshold, fragment output
+``rast_top``    1          ingress FIFO, parser, warp, clipper and splitter,
+                           binner, eight SRAMs with their feeders, frame
+                           sequencer, row join, status, the eight tile macros
+==============  =========  ======================================================
 
 The ports, packets and the behaviour seen at them are in the interface
 specification (``doc/interface.rst``). This document gives the arithmetic, the
@@ -227,7 +227,9 @@ Frame start
 At frame start the top sends the frame's threshold and stage offset, and every
 tile latches them, clears its table and row counter, and starts taking its
 bin's words from the feeder against credits. The stage offset is subtracted
-from every ``x`` when a word is admitted, so column ``c`` of the tile covers
+from every ``x`` as a word enters the tile's preparation pipeline, which relies
+on the first word arriving after ``cfg_frame`` (the top sends it three cycles
+later). Column ``c`` of the tile covers
 ``c <= x_tile < c + 1`` in tile coordinates, that is mirror ``64 t + c`` covers
 stripe columns ``64 t + c + offset`` to ``64 t + c + 1 + offset``.
 
@@ -235,8 +237,10 @@ Rows
 ~~~~
 
 The tile makes rows 0 to 1599 in order. In row ``r`` it processes, one per
-cycle, first the table entries left from earlier rows in table order, then the
-words whose start row is ``r`` in bin order. The tile starts a row only when it
+cycle, the table entries left from earlier rows and the words whose start row
+is ``r``. The order within a row is free, because a saturating sum of
+non-negative codes does not depend on it; the words dropped are always the
+last of the row in bin order beyond ``AET_DEPTH``. The tile starts a row only when it
 holds a fragment credit and has seen the first word of a later row or the end
 of the bin, so no stall enters the row pipeline. A row with ``n`` entries
 takes ``n + 2`` cycles.
@@ -268,7 +272,9 @@ truncates it to a 10-bit code and clamps the code to 0 .. 1023, so the code is
 ``floor(1024 A(c) + d)`` for some ``|d| <= 1/2``. The code is added to the
 column's 10-bit accumulator, which saturates at 1023. At row end each
 accumulator is compared with the threshold, giving mirror bit
-``acc >= threshold``, and cleared.
+``acc >= threshold``, and cleared. The tile folds the compare into the add: its
+accumulator starts at ``1023 - threshold`` and the mirror bit is set when it
+saturates, which gives the same bit.
 
 Area error
 ~~~~~~~~~~
@@ -313,10 +319,12 @@ Two internal latencies are bounded:
   which the feeder presents the read to the SRAM. Plan: SRAM read, feeder
   output register, tile input register, 3 cycles.
 - Last entry of a row to ``row_valid``, at most 9 cycles. Counted from the
-  cycle in which the row's last entry is read from the table or the admission
-  queue. Plan: entry read and edge setup 1, coverage 3, accumulate 1,
-  threshold compare into the tile output register 1, FIFO entry at the join 1,
-  output register 1, so 8, with one spare for a spine pipeline register.
+  cycle in which the row's last entry is read from the head of the table.
+  Entry read 1, edge setup 1, crossing heights 1, end areas 1, ramps and masks
+  1, column code 1, saturating add with the threshold compare into the tile
+  output register 1, FIFO entry at the join 1, output register 1: 9, with no
+  spare. A spine pipeline register between the tiles and the join would need
+  one of the tile's stages back.
 
 Frame time
 ----------
@@ -329,12 +337,12 @@ last row's transfer, the frame must end within 35,156 cycles (31.25 us).
 Clocks and resets
 -----------------
 
-==========  ===========================  ===================================
-clock       period                       domain
-==========  ===========================  ===================================
-``clk``     888.9 ps (1.125 GHz)         everything but the ingress write side
-``fab_clk`` 2.0 ns (500 MHz), async      ingress write side
-==========  ===========================  ===================================
+============  ===========================  =====================================
+clock         period                       domain
+============  ===========================  =====================================
+``clk``       888.9 ps (1.125 GHz)         everything but the ingress write side
+``fab_clk``   2.0 ns (500 MHz), async      ingress write side
+============  ===========================  =====================================
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. Timing is signed off at
 SS 0.63 V 100 C with 5% OCV, hold also at FF. The scan shift mode runs both
@@ -367,3 +375,59 @@ the top's ``scan_in[63:0]`` and ``scan_out[63:0]``. The top's own core logic
 has six chains (``[69:64]``) and its fabric logic two (``[71:70]``). The reset
 synchronizers are not on chains, and ``scan_mode`` holds their outputs
 inactive. ASAP7's scan flop has only an inverted output, so chains invert.
+
+Size
+----
+
+The first synthesis set the outlines. The counts are well above the plan, and
+the causes are known rather than padding:
+
+======================  =========  ===========  ======================================
+level                   plan       measured     where the cells go
+======================  =========  ===========  ======================================
+``rast_tile``           26,000     61,700       64 columns of about 426 cells (27,300),
+                                                two edge units of 9,800, table 8,200,
+                                                preparation 6,700, staging 4,200
+``rast_top``, own       17,000     40,400       front end about 21,000 (shared 33 x 33
+                                                multiplier 6,600, clipper 5,900,
+                                                splitter 5,800), row join 2,800,
+                                                feeders 4,700, binner 1,100
+all cells, synthesized  225,000    535,000      eight tiles and the top's own logic
+======================  =========  ===========  ======================================
+
+``AET_DEPTH`` stays at 16. The table is not what makes the tile large: depth
+12 gives 59,200 cells and depth 18 gives 62,100, so no depth in the accepted
+range brings the tile near 26,000. The exact-area column, with a 14-bit
+subtraction of two edge areas, a clamp and a saturating 10-bit add, costs
+about 400 cells after mapping on its own.
+
+Floorplan
+---------
+
+Data enters at the north edge and leaves at the south edge, so the spine runs
+north to south with a column of four tiles on each side of it. West tiles are
+placed R0 and east tiles MY, so that every tile's pins face the spine. Each
+tile faces its SRAM across a 10 um feeder strip. West SRAMs are R0 and east
+SRAMs MY, so that their pins on one edge face the feeder strip. The centre
+strip between the two SRAM columns holds the front end at its north end and
+the row join at its south end.
+
+====================================  ==========================================
+quantity                              value
+====================================  ==========================================
+tile core                             121.6 x 121.8 um, 58% starting utilization
+tile pitch                            tile height plus a 2.2 um plain channel
+top core                              323.1 x 505.7 um, with a 20.3 um centre strip
+top die                               327.5 x 510.0 um
+SRAM                                  16.72 x 84.0 um, four per column
+reserved M7                           one third of the tracks, in bands of at most
+                                      4.2 um over the tile columns
+====================================  ==========================================
+
+The tiles route M1 to M6 with supply pins on M6. The top routes M1 to M7, with
+M5 and M6 straps in the spine, M7 straps between the reserved bands so that no
+point of a tile's M6 grid is more than 5 um from an M7 via, and an M8 and M9
+mesh with the supply pins on M9. The reserved M7 bands are routing
+obstructions while the block itself is routed. The abstract delivered to the
+chip must leave those bands free of M7 obstructions, so that the chip's router
+can use them for the other stripes' row buses.

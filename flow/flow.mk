@@ -7,7 +7,9 @@ FLOW_CORES ?= 8
 # DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
+# ORFS runs one target at a time, since a parallel make from above would start
+# a stage before its inputs exist.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_TILE = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/rast_tile/config.mk
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/rast_top/config.mk
