@@ -55,8 +55,10 @@ Findings on the plan
      - high
      - The count starts at the read of the row's last entry, the threshold
        compare goes straight into the tile's output register, and the FIFO
-       entry at the join is the top-side register: 8 cycles.
-     - latency measurement in simulation of the full top (not yet built)
+       entry at the join is the top-side register. After the tile's timing
+       rework this is 9 cycles, with no spare.
+     - ``make -C tests/top smoke`` measures it at every row; the tile's unit
+       bench holds its part to 7
    * - An insertion at the head of a 240-word bin takes 480 cycles, and a
        descending load takes about ten frame gaps.
      - medium

@@ -10,8 +10,8 @@ twelve runs of ``tb/rast_tb.sv`` on the committed RTL:
    figures: bench_frame_cycles=28800 bench_frame_total_cycles=28845
 
 The workload run has exactly 16 table entries in every tile and row, so
-``frame_cycles`` sits exactly at its limit of 28,800. The runs take about 66 s
-together, over the 40 s that the sign-off tool aims at, because the RTL
+``frame_cycles`` sits exactly at its limit of 28,800. The runs take about 45 s
+together in the tool's count, over the 40 s that it aims at, because the RTL
 simulates at 3,400 to 5,400 core cycles a second and every frame is at least
 about 24,000 cycles long.
 

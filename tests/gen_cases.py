@@ -265,6 +265,10 @@ def case_thin():
             shapes.append(warp.record(20 + 97 * index, first_row + 200, 0.6 + 0.1 * index, 0.6 + 0.1 * index, 150))
         case.send(*shapes)
 
+    # a 400-column rectangle tilted by 0.002 rad: its top edge runs about 500 columns per row
+    tilted = Warp(columns_per_unit=1 / 512, degrees=math.degrees(0.002))
+    case.send(tilted.packet(), tilted.record(250, 601.9, 400, 400, 3.0))
+
     case.send(frame_packet(514, units(-0.3)))
     case.segment()
     case.check_flags()
