@@ -33,11 +33,13 @@ early-tile:
 	$(SIGNOFF) run signoff/rast_tile.toml --early $(CI_TILE)/3_3_place_gp.odb
 
 # The tile is a black box here, so the top's own constraints are judged
-# without its views.
+# without its views. Yosys keeps the black box's parameters on its instances,
+# which the timer cannot read, so they are dropped from the copy that is judged.
 early-top:
 	$(MAKE) --no-print-directory flow-top-synth-only FLOW_WORK=$(CI_TOP_WORK) FLOW_CORES=2
 	mkdir -p $(CI_TOP_WORK)/no-tile-views
-	$(SIGNOFF) run signoff/rast_top.toml --early $(CI_TOP)/1_2_yosys.v -D tile_views=$(CI_TOP_WORK)/no-tile-views
+	perl -0pe 's/\brast_tile\s*#\(.*?\)\s*(u_tile_\d+)/rast_tile $$1/gs' $(CI_TOP)/1_2_yosys.v > $(CI_TOP)/early.v
+	$(SIGNOFF) run signoff/rast_top.toml --early $(CI_TOP)/early.v -D tile_views=$(CI_TOP_WORK)/no-tile-views
 
 # IMPLEMENTATION
 tile: flow-tile-place flow-tile-check flow-tile-report flow-tile-image
