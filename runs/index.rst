@@ -45,8 +45,8 @@ a run reaches those stages. Records of the runs follow the table.
      - top
      - first top, tile abstract of r02's predecessor
      - detailed placement
-     - -56.2
-     - -21.8
+     - -134.9 (functional -25)
+     - -73.0
      -
      -
      -

@@ -35,7 +35,7 @@ routing, so it is an early estimate.
 | tile cells at `AET_DEPTH` 16 | about 26,000, at most 52,000 | 61,700, missed | r02 |
 | top's own cells | about 17,000, at most 34,000 | 40,400, missed | r03 |
 | placed setup slack at SS, tile | within about 45 ps of met at this stage | -126.8 ps, missed | r02 |
-| placed setup slack at SS, top | within about 45 ps of met at this stage | -56.2 ps, missed | r03 |
+| placed setup slack at SS, top | within about 45 ps of met at this stage | -134.9 ps on scan enable at speed, -25 ps functional, missed | r03 |
 | tile starting utilization | 58% | 58% (61% after placement) | r02 |
 | channels between tiles | at most 12 um | 2.2 um | r03 |
 | reserved M7 | one third, bands of at most about 8 um | 0.333, widest band 4.2 um | r03 |
