@@ -55,7 +55,7 @@ platform, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make test` | the test command: the model's own checks, the testbench with mutants, the tile through global placement with its checks, and `signoff run --early` at both levels |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile`, `make top` | each level through detailed placement, with the floorplan check and a layout picture |
-| `make -C tests/tile`, `make -C tests/top`, `make -C tests/fe` | unit benches of the tile, the back end and the front end |
+| `python3 tests/tile/run_tile.py --seed 1`, `make -C tests/top bench smoke`, `make -C tests/fe bench` | unit benches of the tile, the back end (with the smoke test of the whole top) and the front end |
 
 Build outputs go to `build/`, which may be a link to a scratch disk.
 
