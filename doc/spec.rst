@@ -209,6 +209,15 @@ cycles a word), and the new word is written into the gap. A word at or after
 the bin's last start row is a single write. A word for a full bin (256 words)
 is dropped and sets ``sts_bin_overflow[t]``.
 
+The feeder of the bin decides where the new word lands. Each move compares the
+start row of the word fetched three cycles earlier with that of the new word.
+At the first word that is not greater, the new word is written into the gap
+above it instead, and the moves that the binner has already issued are
+suppressed. The feeder keeps its own copy of the new word's start row, loaded
+at the first fetch, so that the bus wire from the binner and the compare fall
+in different cycles. The binner holds the new word on the bus until the
+insertion ends.
+
 Counted from one command's acceptance to the next, an append takes 2 cycles
 and an insertion that moves ``m`` words takes ``2 m + 6`` cycles (``2 m + 5``
 when the new word goes to the head of the bin). A descending load of 256 words

@@ -48,6 +48,7 @@ module rast_feeder
   logic         pin_frame_q;
   logic         pin_end_q;
   logic         placed_q;
+  logic [10:0]  new_row_q;            // start row of the word being inserted
 
   logic         capture_q;
   logic         capture_frame_q;
@@ -107,12 +108,24 @@ module rast_feeder
     end
   end
 
+  // NEW WORD ROW
+  // The compare takes the new word's start row from a register loaded at the first fetch, so that
+  // the bus wire from the binner and the compare fall in different cycles. The binner holds its
+  // word until the insertion ends, and the first move comes three cycles after the first fetch.
+  // Loading on this bin's own fetch also keeps synthesis from merging the eight copies into one.
+  assign bus_selected = (bus_tile == TILE);
+
+  always_ff @(posedge clk) begin
+    if (bus_selected & (bus_op == BIN_FETCH_FIRST)) begin
+      new_row_q <= bus_word[126:116];
+    end
+  end
+
   // SRAM COMMAND
   // A move compares the word fetched three bus cycles earlier, which sits in the feed register,
   // with the new word. The first word not greater than the new one leaves its gap for the new word,
   // and the placed flag then blocks the binner's speculative commands until the next insertion.
-  assign bus_selected    = (bus_tile == TILE);
-  assign fetched_greater = (feed_data_q[126:116] > bus_word[126:116]);
+  assign fetched_greater = (feed_data_q[126:116] > new_row_q);
 
   always_comb begin
     next_enable         = 1'b0;
