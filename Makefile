@@ -29,6 +29,7 @@ lock:
 
 bench:
 	$(SIGNOFF) run signoff/rast_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	$(SIGNOFF) run signoff/rast_tile.toml --only lock,design,bench --out build/signoff-bench-tile
 
 early-tile:
 	$(MAKE) --no-print-directory flow-ci FLOW_CORES=6

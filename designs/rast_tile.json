@@ -67,7 +67,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rast_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rast_tile/config.mk",

@@ -9,6 +9,15 @@ synth = "$work/results/asap7/rast_tile/base/1_2_yosys.v"
 odb = "$work/results/asap7/rast_tile/base/6_final.odb"
 gds = "$work/results/asap7/rast_tile/base/6_final.gds"
 
+# The top's bench around the tile instantiates the SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
+[[allow]]
+what = "unread_input"
+names = ["feed_data[0]", "feed_data[1]", "feed_data[2]", "feed_data[3]", "feed_data[4]", "feed_data[5]", "feed_data[6]", "feed_data[7]", "feed_data[8]", "feed_data[9]", "feed_data[10]"]
+reason = "bits 10:0 of every bin word are zero in both word formats, so the tile does not read them"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/rast_tile_func.sdc"]
