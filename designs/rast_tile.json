@@ -59,10 +59,22 @@
     "data": [
       "tests/cases/*.hex"
     ],
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=offsets",
+      "+test=thin",
+      "+test=rowclip",
+      "+test=diagonal",
+      "+test=overflow",
+      "+test=loadorder",
+      "+test=stall +seed=1",
+      "+test=resets",
+      "+test=malformed",
+      "+test=thresholds",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

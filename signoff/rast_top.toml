@@ -58,3 +58,31 @@ output_ns = [0.0, 2.0]
 name = "sts_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front_end.u_ingress.read_gray", "u_front_end.u_ingress.read_pointer[3]", "u_front_end.u_ingress.write_gray", "u_front_end.u_ingress.write_pointer[3]"]
+reason = "the ingress FIFO's Gray-coded pointers, each bit through a two-stage synchronizer; synthesis shares the Gray code's top bit with the binary pointer's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front_end.u_ingress.g_entry[*].stored"]
+reason = "FIFO words, read in clk only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_reset_sync_fabric.stage1", "u_reset_sync_fabric.stage2"]
+reason = "the fabric reset asserts asynchronously and is released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
+reason = "the core reset asserts asynchronously and is released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_front_end.u_ingress.u_core_reset_fab.stage2", "u_front_end.u_ingress.u_write_reset_core.stage2", "u_reset_sync_core.stage2", "u_reset_sync_fabric.stage2"]
+reason = "each domain's synchronized reset is synchronized again into the other domain, so that both sides of the FIFO leave reset together"

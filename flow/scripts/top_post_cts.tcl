@@ -398,4 +398,8 @@ foreach net [$block getNets] {
   }
 }
 
+# SUPPLY PINS
+# The tree's buffers, and the feeds built above, are left off the supply nets.
+global_connect
+
 source [file join [file dirname [info script]] post_cts.tcl]
