@@ -28,10 +28,10 @@ gds = "$tile_views/6_final.gds"
 lib = { slow = "$tile_views/rast_tile_slow.lib", typical = "$tile_views/rast_tile_typical.lib", fast = "$tile_views/rast_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "SDFH*/SE" = 0, "ICG*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_en is registered once in each domain, so every SE pin is low in functional mode from the second cycle with scan_en low"
 
 # Port budgets in the mode that the specification leaves open: the test ports
 # in func get 20% of the core period, the functional ports in shift 20% of

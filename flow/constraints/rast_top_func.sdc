@@ -71,14 +71,17 @@ set_output_delay {*}$core -max [expr {0.2 * $clk_period}] $core_test_outputs
 set_output_delay {*}$core -min 0 $core_test_outputs
 
 # Scan enable is registered once in each domain (scan_en_core_q in clk,
-# scan_en_fab_q in fab_clk), so it is budgeted against each clock, and each
-# clock's budget reaches only that clock's register. The tester changes it with
-# both shift clocks stopped, so no path launched in one clock through this port
-# is captured in the other.
-set_input_delay {*}$fabric -max [expr {0.2 * $fabric_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
-set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en_fab_q in fab_clk), so the flow budgets it against each clock, and
+# each clock's budget reaches only that clock's register. The tester changes it
+# with both shift clocks stopped, so no path launched in one clock through this
+# port is captured in the other. Sign-off holds scan_en in both modes, where
+# these paths do not exist.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$fabric -max [expr {0.2 * $fabric_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+  set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 set fabric_test_inputs [get_ports {scan_in[72] scan_in[73]}]
 set fabric_test_outputs [get_ports {scan_out[72] scan_out[73]}]

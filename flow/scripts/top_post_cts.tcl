@@ -382,6 +382,22 @@ foreach sram [dict keys $srams] {
 }
 estimate_parasitics -placement
 
+# SUPPLY PINS
+# The tree's buffers and the feeds built above are not yet on the supply nets,
+# and global_connect skips every dont-touch instance, so the flag is lifted
+# while it runs.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
 # TREE KEPT THROUGH REPAIR
 # Timing repair otherwise swaps clock buffers to a faster threshold voltage
 # for setup, which moved the registers 23 ps earlier than the tiles' feeds.
@@ -397,9 +413,5 @@ foreach net [$block getNets] {
     }
   }
 }
-
-# SUPPLY PINS
-# The tree's buffers, and the feeds built above, are left off the supply nets.
-global_connect
 
 source [file join [file dirname [info script]] post_cts.tcl]
