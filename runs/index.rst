@@ -96,3 +96,14 @@ a run reaches those stages. Records of the runs follow the table.
      - tile 4,271 after two iterations, top 4,644 in its first (cut)
      - tile 60,985, top 40,443 own (synthesis)
      - tile die 124.90 x 125.01 um, top die 327.89 x 511.11 um
+   * - `r08 <r08_first_gds.rst>`__
+     - tile, top
+     - freeze, eb3af77
+     - GDS and a full sign-off run at both levels
+     - tile -65.4 at global route, -53.8 signed off; top -39.7 at global route, -7.6 signed off
+     - tile -8.9 at global route, -3.95 signed off; top -0.08 at global route
+     - tile met at global route (4,624 buffers), -0.2 ps at sign-off; top -30.3 ps at sign-off (FF, 294 endpoints)
+     - none at either level
+     - none at either level after detailed routing; sign-off DRC and LVS pass
+     - tile 60,985, top 40,443 own (synthesis)
+     - tile 67.6% after routing; dies as r07

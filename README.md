@@ -10,23 +10,26 @@ bins, compute the exact covered area of each mirror cell, threshold it, and the
 top (`rast_top`) joins the fragments into one 512-bit row per valid/ready
 transfer.
 
-![rast_top after placement: two columns of four tiles, with the SRAMs, the front end and the row join in the spine; the pink bands are the reserved M7 tracks over the tiles](doc/images/rast_top_place.png)
+![rast_top after routing: two columns of four tiles, shown as their abstracts, with the SRAMs, the front end and the row join routed in the spine](doc/images/rast_top_routed.png)
 
-The picture is drawn by `flow/scripts/layout_image.tcl` (`make top`) from run r07.
+The picture is the flow's own final routing image (OpenROAD-flow-scripts'
+final report) of run r08, copied as it was written.
 
-The design is not signed off. Its RTL is frozen (below), both levels are
-placed at full size on their designed floorplans with scan in, their clock
-trees are built and both are globally routed with no overflow (r07), and the
-first pass through routing (r06) has shown what detailed routing costs at
-this size. No level has reached
-GDS or a full `signoff run` yet. Timing, size and the mutation bar are still
-open, as the table shows.
+The design is not signed off. Its RTL is frozen (below), and both levels have
+been taken from a clean build through scan, clock trees, routing, fill and
+GDS, and through a full `signoff run` each (r08). Neither run passes: timing,
+slew, port skew, size and the tile's mutation bar are still open, as the table
+and `signoff/pending` show.
 
 ## RTL freeze
 
 The RTL is frozen at commit `eb3af77`. A later RTL change needs a reason from
-a report, a review or a failing test. The outlines that the 58% starting
-utilization of the tile gives (run r07):
+a report, a review or a failing test. One has been made since: each feeder
+compares against its own register of the new word's start row (`d651387`),
+because the binner's word bus crossed the die into the compare in one cycle
+(-143.1 ps placed in r08); at placement the feeders' paths went to +50.5 ps.
+r08's layouts are of the frozen RTL. The outlines that the 58% starting
+utilization of the tile gives (runs r07 and r08):
 
 | level | core | die | die area |
 |---|---|---|---|
@@ -37,31 +40,37 @@ utilization of the tile gives (run r07):
 
 Figures come from the runs in [runs/index.rst](runs/index.rst), named in each
 row, at the RTL freeze unless the row says otherwise. Cycle counts come from
-simulation of the RTL. Timing is at SS with estimated parasitics, so it is an
-estimate until the levels are routed and extracted.
+simulation of the RTL. Sign-off figures (r08) are from `signoff run` on the
+routed, extracted levels; the top's rest on the tile's timing views and the
+SRAM's typical-only model, so its timing, power and drop are estimates.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| frame time, full table (`FIGURE frame_cycles`) | 28,800 cycles | 28,800 | r04, `+test=workload`, again at the freeze |
-| frame packet to last row (`FIGURE frame_total_cycles`) | 35,156 cycles | 28,845 | r04, again at the freeze |
+| frame time, full table (`FIGURE frame_cycles`) | 28,800 cycles | 28,800 | r04, `+test=workload`, again in r08's sign-off |
+| frame packet to last row (`FIGURE frame_total_cycles`) | 35,156 cycles | 28,845 | r04, again in r08's sign-off |
 | bin read to tile input register | 5 cycles | 3 | `make check-latency` |
 | last entry of a row to `row_valid` | 9 cycles | 9, at every row | `make check-latency` |
-| line and branch coverage | 90% | 99.2% lines, 98.5% branches | `make bench` (the sign-off command's coverage check), at the freeze |
-| tile cells at `AET_DEPTH` 16 | about 26,000, at most 52,000 | 60,985, missed | r07 |
+| line and branch coverage | 90% | top 99.2% lines, 98.5% branches; tile alone passes | `make bench`, r08 sign-off |
+| tile cells at `AET_DEPTH` 16 | about 26,000, at most 52,000 | 60,985, missed | r07, r08 |
 | top's own cells | about 17,000, at most 34,000 | 40,443, missed | r07 |
-| setup slack at SS, tile | met | -89.8 ps placed, -73.5 ps (TNS -20.9 ns) at global route, missed | r07 |
-| setup slack at SS, top | met | -145.1 ps placed (TNS -0.57 ns), -49.6 ps (TNS -0.07 ns) at global route, missed | r07 |
-| scan chains | about 1,000 flops each | top 932 to 933 (core), 525 and 526 (fabric); tile 1,063 to 1,064, over | r07 |
-| scan shift through every chain | every chain | 74 of 74 at the top (tiles linked), 8 of 8 in the tile, on the tree databases | r07, `make check-scan-top`, `check-scan-tile` |
-| tile starting utilization | 58% | 58% | r07 |
-| channels between tiles | at most 12 um | 2.19 um | r07 |
-| reserved M7 | one third, bands of at most about 8 um | 0.333, widest band 3.90 um | r07 |
-| global routing overflow | none | none at either level | r06, r07 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `make bench`, at the freeze |
-| clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps at 310 ps insertion; top 70.7 ps at 628 ps, tiles' flops within 10 ps of the top's mean | r07, clock report |
-| SLVT at most 25%, RVT at least 30% (by area) | per level | tile 13.0% and 44.4%, top 3.4% and 42.8% at global route; met | r07, `checks/phys/vt_mix.tcl` |
-| hold at FF, setup and hold in `shift` | met | not yet run on routed levels | |
-| static IR drop | 1.0% tile, 2.0% top | not yet run | |
+| setup slack at SS, tile | met | -53.8 ps (275 endpoints, TNS -3.95 ns), missed | r08 sign-off |
+| setup slack at SS, top | met | -7.6 ps (4 endpoints), output -13.8 ps, missed | r08 sign-off (estimate) |
+| hold slack, tile | met | -0.2 ps at FF on one endpoint, missed | r08 sign-off |
+| hold slack, top | met | -30.3 ps at FF on 294 endpoints, missed | r08 sign-off (estimate) |
+| slew at the register and gate pins | 0.32 ns | tile 0.404 ns on 152 scan enable pins; top 0.410 ns on 91 pins, missed | r08 sign-off |
+| port register skew | 44.4 ps | tile 50.7 ps, top 105.9 ps, missed | r08 sign-off |
+| scan chains | about 1,000 flops each | top 932 to 933 (core), 525 and 526 (fabric); tile 1,063 to 1,064, over | r07, r08 |
+| scan shift through every chain | every chain | tile 8 of 8, top 74 of 74 (tiles linked), on the routed netlists | r08, `make check-scan-tile`, `check-scan-top` |
+| tile starting utilization | 58% | 58% (67.6% after routing) | r08 |
+| channels between tiles | at most 12 um | 2.19 um | r07, r08 |
+| reserved M7 | one third, bands of at most about 8 um | 0.333, widest band 3.90 um, no signal wire in the bands | r08, `make check-floorplan-final` |
+| global routing overflow | none | none at either level | r08 |
+| detailed routing | no violations | none at either level, no antenna violations | r08 |
+| DRC and LVS | no class beyond a stock block's | both pass at both levels | r08 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; tile's own draw 24 of 30, missed, and 15 of 20 | `make bench`, r08 sign-off |
+| clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps at 310 ps insertion; top 81.3 ps at 619 ps, tiles' flops within 12 ps of the top's mean | r08, clock report |
+| SLVT at most 25%, RVT at least 30% (by area) | per level | tile 13.4% and 44.1%, top 3.3% and 42.9%; met | r08, `make check-vt-mix` |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.46%; top 1.26% (estimate); met | r08 sign-off |
 
 ## Using it
 
@@ -91,16 +100,18 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 ## Open items
 
 Misses that stand are listed in `signoff/pending`, each with its figure:
-both levels' sizes, setup at both levels (the tile's edge units and column
-code registers, the top's binner-to-feeder bus and its clock gates' enables),
-the tile's scan chains of 1,064 flops, and reloads during replay.
+both levels' sizes, setup and hold, slew on the scan enable trees, port
+register skew, the tile's own mutant draw, the top's clock slew, the tile LEF
+that the top was built with, the RTL change after r08's layout, the tile's
+scan chains of 1,064 flops, and reloads during replay.
 
-Not yet done: detailed routing, fill and GDS of the frozen RTL at either level,
-and with them a full `signoff run` of `rast_tile` and `rast_top`; the own
-checks have run on the placed and clock-tree databases only (r07). The first
-pass (r06) showed the tile's detailed routing at about 22 GB and over an hour
-an iteration at 70% utilization, and that two levels routed side by side do
-not fit the machine's memory.
+Next: the top is to be built again from the routed tile's views (its tree was
+balanced to the tile's tree-stage views, hence the hold misses at FF), with the
+feeder change in; the scan enable trees need shorter leaf nets, the port
+registers their own balancing, and the table slots' clock gates earlier
+enables. Flat timing has run in the functional mode only (r08); its shift
+sessions and the tile-alone sessions were left out for time, at about 35
+minutes a session.
 
 The coverage bar is judged by the sign-off command's own coverage check, which
 `make bench` runs. Flat timing (`make check-flat-timing`) runs in OpenSTA's
