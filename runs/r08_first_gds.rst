@@ -171,11 +171,16 @@ On the final databases (``make checks`` with r08's work folder):
 - flat timing, func at SS: setup -130.9 ps (TNS -30.1 ns), worst from
   ``scan_in[16]`` into a tile's table, and hold -21.5 ps on the tile outputs
   into the row join
+- flat timing, func at FF: setup met (+81.7 ps), hold -41.6 ps (TNS -8.3 ns),
+  worst from the tiles' mirror registers into the row join; inside the tiles
+  hold keeps 6 ps or more
+- four-state reset and both latencies pass on the RTL of d651387
 
-A flat session took about 35 minutes at 620,000 leaf cells. The first
+A flat session took about 20 to 35 minutes at 620,000 leaf cells. The first
 func-at-FF session was stopped by the kernel for memory while the sign-off
-runs went on, and the shift sessions and the tile-alone sessions were not run
-in this pass, so ``make check-flat-timing`` has not completed on r08.
+runs went on and was run again alone. The shift sessions and the tile-alone
+sessions were not run in this pass, so ``make check-flat-timing`` has not
+completed on r08.
 
 Not done
 --------

@@ -109,9 +109,10 @@ Next: the top is to be built again from the routed tile's views (its tree was
 balanced to the tile's tree-stage views, hence the hold misses at FF), with the
 feeder change in; the scan enable trees need shorter leaf nets, the port
 registers their own balancing, and the table slots' clock gates earlier
-enables. Flat timing has run in the functional mode only (r08); its shift
-sessions and the tile-alone sessions were left out for time, at about 35
-minutes a session.
+enables. Flat timing has run in the functional mode only (r08: setup
+-130.9 ps at SS on scan inputs into the tiles, hold -41.6 ps at FF on the
+tiles' outputs into the row join); its shift sessions and the tile-alone
+sessions were left out for time, at 20 to 35 minutes a session.
 
 The coverage bar is judged by the sign-off command's own coverage check, which
 `make bench` runs. Flat timing (`make check-flat-timing`) runs in OpenSTA's
