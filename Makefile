@@ -51,15 +51,26 @@ top: flow-top-place flow-top-check flow-top-report flow-top-image
 
 # SIGN-OFF
 # Both levels from a clean build to GDS, the sign-off command at each level,
-# and the project's own checks. Every part runs even when an earlier one
-# fails, and the target fails if any did.
+# and the project's own checks. The tile's sign-off runs beside the top's
+# build, and the top's beside the checks. Every part runs even when another
+# fails, and the target fails if any did. Thread counts are pinned, so that a
+# run repeats exactly; the peak is the top's detailed routing (about 27 GB)
+# beside the tile's sign-off.
+SIGNOFF_CORES ?= 4
+SIGNOFF_RECORD ?= --record
+
 signoff:
-	$(MAKE) --no-print-directory flow-top-final
-	status=0; \
-	$(SIGNOFF) run signoff/rast_tile.toml --out build/signoff/rast_tile || status=1; \
-	$(SIGNOFF) run signoff/rast_top.toml --out build/signoff/rast_top || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 3 signoff-tile signoff-top signoff-checks
+
+.PHONY: signoff-tile signoff-top signoff-checks
+signoff-tile: flow-tile-abstract
+	$(SIGNOFF) run signoff/rast_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_tile
+
+signoff-top: flow-top-final
+	$(SIGNOFF) run signoff/rast_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_top
+
+signoff-checks: flow-top-final
+	$(MAKE) --no-print-directory -k -j 3 checks
 
 checks: check-scan-tile check-scan-top check-xstate check-latency check-flat-timing check-vt-mix check-floorplan-final
 

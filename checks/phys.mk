@@ -46,8 +46,8 @@ $(foreach corner,$(PHYS_CORNERS),$(eval $(call phys_extract,rast_top,$(corner),$
 # FLAT TIMING
 # One session for each mode and corner on the flat top, and one on the tile
 # alone for its own hold figures. A flat session takes about 11 GB, so flat
-# sessions wait for each other on a lock, even under make -j.
-PHYS_FLAT_LOCK ?= $(PHYS_BUILD)/timing/flat.lock
+# sessions of one corner wait for each other on a lock, even under make -j:
+# two flat sessions at most run at once.
 PHYS_FLAT_SESSIONS :=
 define phys_timing
 .PHONY: check-timing-flat-$(1)-$(2) check-timing-tile-$(1)-$(2)
@@ -57,7 +57,7 @@ check-timing-flat-$(1)-$(2): $(PHYS_BUILD)/spef/rast_top_$(2).spef $(PHYS_BUILD)
 	  PHYS_TOP_NETLIST=$(PHYS_TOP_RESULTS)/6_final.v PHYS_TOP_SPEF=$(PHYS_BUILD)/spef/rast_top_$(2).spef \
 	  PHYS_TILE_NETLIST=$(PHYS_TILE_RESULTS)/6_final.v PHYS_TILE_SPEF=$(PHYS_BUILD)/spef/rast_tile_$(2).spef \
 	  PHYS_SDC=$(PHYS_CONSTRAINTS)/rast_top_$(1).sdc \
-	  flock $(PHYS_FLAT_LOCK) \
+	  flock $(PHYS_BUILD)/timing/flat-$(2).lock \
 	  $(PHYS_RUN) $(PHYS_BUILD)/timing/flat_$(1)-$(2).log $(PHYS_STA) $(PHYS_SCRIPTS)/flat_timing.tcl
 
 check-timing-tile-$(1)-$(2): $(PHYS_BUILD)/spef/rast_tile_$(2).spef
