@@ -158,6 +158,9 @@ module rast_warp (
 
   logic        sum_valid;
   logic        sum_last;
+  // Synthesis would take this for a state machine and recode it one-hot,
+  // which leaves the vertex registers' enables without an RTL partner.
+  (* fsm_encoding = "none" *)
   logic [2:0]  sum_target;     // vertex index and coordinate
   logic [64:0] sum_q;
   logic [2:0]  return_target;
