@@ -17,7 +17,7 @@ export SDC_FILE = $(RAST_FLOW)/constraints/rast_top_func.sdc
 export RAST_SDC_FILE = $(SDC_FILE)
 
 # MACROS
-RAST_TILE_VIEWS ?= $(WORK_HOME)/results/asap7/rast_tile/base
+export RAST_TILE_VIEWS ?= $(WORK_HOME)/results/asap7/rast_tile/base
 RAST_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(RAST_TILE_VIEWS)/rast_tile.lef
 export ADDITIONAL_LIBS = $(RAST_SRAM_LIB) $(RAST_TILE_VIEWS)/rast_tile_slow.lib
