@@ -466,9 +466,15 @@ def case_resets():
     case.beats(cut[1:])
     case.send(*[trapezoid_packet(50 + 40 * index, 80 + 40 * index, 30 + 45 * index, 36 + 45 * index,
                                  30 + 45 * index, 36 + 45 * index) for index in range(11)])
+
+    # 17 pads in row 60 of tile 0 overflow its table before the reset in mid-frame, which must clear the flag
+    case.send(*[trapezoid_packet(60, 61, 12 + 2 * index, 13 + 2 * index, 12 + 2 * index, 13 + 2 * index)
+                for index in range(17)])
     case.send(frame_packet(512, 0))
     case.segment()
     case.check_flags()
+    if case.model.status.aet_overflow != 1:
+        raise ValueError(f"resets: table overflow flags {case.model.status.aet_overflow:02x} before the reset")
 
     # core reset in mid-frame
     case.core_reset()
