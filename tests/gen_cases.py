@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import itertools
 import math
 import random
 import sys
@@ -681,6 +682,59 @@ def adder_stacks(generator, threshold, count):
     return stacks
 
 
+def accumulator_faults(codes, threshold):
+    """Stuck sum inputs and stuck carry terms (name, bit, value) of the column's ripple adder that flip the
+    mirror bit of a row of codes, in every order of the codes.
+
+    The accumulator starts at 1023 - threshold, a carry out of bit 9 saturates it at 1023, and the mirror bit
+    is set when it is saturated at the row end.
+    """
+    def mirror(order, fault):
+        total = CODE_MAX - threshold
+        for code in order:
+            carry = 0
+            result = 0
+            for bit in range(10):
+                inputs = {"acc": total >> bit & 1, "code": code >> bit & 1, "carry": carry}
+                if fault and fault[0] in inputs and fault[1] == bit:
+                    inputs[fault[0]] = fault[2]
+                terms = {"acc_code": inputs["acc"] & inputs["code"], "acc_carry": inputs["acc"] & inputs["carry"],
+                         "code_carry": inputs["code"] & inputs["carry"]}
+                if fault and fault[0] in terms and fault[1] == bit:
+                    terms[fault[0]] = fault[2]
+                result |= (inputs["acc"] ^ inputs["code"] ^ inputs["carry"]) << bit
+                carry = terms["acc_code"] | terms["acc_carry"] | terms["code_carry"]
+            total = CODE_MAX if carry else result
+        return total == CODE_MAX
+
+    orders = set(itertools.permutations(codes))
+    names = ("acc", "code", "carry", "acc_code", "acc_carry", "code_carry")
+    faults = [(name, bit, value) for name in names for bit in range(10) for value in (0, 1)]
+    return {fault for fault in faults
+            if all(mirror(order, fault) != mirror(order, None) for order in orders)}
+
+
+def carry_stacks(generator, threshold, stacks):
+    """Further stacks of codes, drawn as in adder_stacks, until every stuck input or carry term of the
+    column adder that one of the 600 candidates shows flips some row."""
+    candidates = []
+    for index in range(600):
+        kind = index % 3
+        target = (threshold, threshold - 1, generator.randrange(threshold, 2 * CODE_MAX))[kind]
+        cuts = sorted(generator.sample(range(1, target), generator.choice((1, 2, 2, 3))))
+        codes = [min(high - low, CODE_MAX) for low, high in zip([0] + cuts, cuts + [target])]
+        candidates.append((codes, kind != 1, accumulator_faults(codes, threshold)))
+
+    found = set().union(*(accumulator_faults(codes, threshold) for codes, _ in stacks))
+    extra = []
+    while True:
+        codes, low, faults = max(candidates, key=lambda candidate: len(candidate[2] - found))
+        if not faults - found:
+            return extra
+        extra.append((codes, low))
+        found |= faults
+
+
 def strip_rows(generator, first_row, stacks):
     """Each stack of codes becomes strips in one row, each cell reading code + 1/2 (low) or + 1/4."""
     shapes = []
@@ -803,6 +857,13 @@ def case_thresholds():
     # rows 0 and 1 full, so that a tile still busy with the first frame shows at the second's start
     stacks = [([1023], True), ([700, 600], True)] + adder_stacks(generator, threshold, 8)
     shapes = strip_rows(generator, 0, stacks)
+
+    # rows 10 to 19 for the stuck carry terms that rows 2 to 9 leave
+    carry_generator = random.Random(12)
+    extra = carry_stacks(carry_generator, threshold, stacks)
+    if len(extra) > 10:
+        raise ValueError(f"thresholds: {len(extra)} stacks for the carry terms")
+    shapes += strip_rows(carry_generator, 10, extra)
     shapes += steep_block(generator, 20, 256, threshold)
     for tile_index in range(8):
         # bars at 45 degrees pin one cell in every row, the others in their first row
