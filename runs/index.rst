@@ -107,3 +107,14 @@ a run reaches those stages. Records of the runs follow the table.
      - none at either level after detailed routing; sign-off DRC and LVS pass
      - tile 60,985, top 40,443 own (synthesis)
      - tile 67.6% after routing; dies as r07
+   * - `tile mutants <tile_mutants.rst>`__
+     - tile, top
+     - as 430de59
+     - testbench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -

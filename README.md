@@ -67,7 +67,7 @@ SRAM's typical-only model, so its timing, power and drop are estimates.
 | global routing overflow | none | none at either level | r08 |
 | detailed routing | no violations | none at either level, no antenna violations | r08 |
 | DRC and LVS | no class beyond a stock block's | both pass at both levels | r08 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; tile's own draw 24 of 30, missed, and 15 of 20 | `make bench`, r08 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; tile's own draw 26 of 30 and 15 of 20 | `make bench`, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps at 310 ps insertion; top 81.3 ps at 619 ps, tiles' flops within 12 ps of the top's mean | r08, clock report |
 | SLVT at most 25%, RVT at least 30% (by area) | per level | tile 13.4% and 44.1%, top 3.3% and 42.9%; met | r08, `make check-vt-mix` |
 | static IR drop | 1.0% tile, 2.0% top | tile 0.46%; top 1.26% (estimate); met | r08 sign-off |
@@ -101,7 +101,7 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 
 Misses that stand are listed in `signoff/pending`, each with its figure:
 both levels' sizes, setup and hold, slew on the scan enable trees, port
-register skew, the tile's own mutant draw, the top's clock slew, the tile LEF
+register skew, the top's clock slew, the tile LEF
 that the top was built with, the RTL change after r08's layout, the tile's
 scan chains of 1,064 flops, and reloads during replay.
 
@@ -119,6 +119,8 @@ The coverage bar is judged by the sign-off command's own coverage check, which
 own binary, because OpenROAD's hierarchical link loses the wire of every net
 that crosses a tile port when the tiles' SPEFs are read by path.
 
-The testbench's twelve runs take about 52 s together in the sign-off tool's
-count, over the 40 s that it aims at, because every frame is at least about
-24,000 core cycles and the RTL simulates at 3,400 to 5,400 cycles a second.
+The testbench's twelve runs take 39 to 47 s together in the sign-off tool's
+count, against the 40 s that it aims at, depending on the other load on the
+machine. They simulate 529,000 core cycles, and loading records through the
+front end's shared arithmetic, at about 230 cycles a record, takes about half
+of them (`thresholds` alone loads 520 records).
