@@ -49,6 +49,7 @@ export RAST_SCAN_CHAINS = clk scan_en_q 0 7
 export RAST_SCAN_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(RAST_FLOW)/scripts/resize_fanout.tcl
+export POST_DETAIL_PLACE_TCL = $(RAST_FLOW)/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.68
 
 # CLOCK TREE AND REPAIR

@@ -72,6 +72,7 @@ export RAST_SCAN_CHAINS = clk scan_en_core_q 64 71 fab_clk scan_en_fab_q 72 73
 export RAST_SCAN_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(RAST_FLOW)/scripts/resize_fanout.tcl
+export POST_DETAIL_PLACE_TCL = $(RAST_FLOW)/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE AND REPAIR
