@@ -57,8 +57,7 @@ export PLACE_DENSITY = 0.68
 # the tree, ahead of timing repair.
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(RAST_FLOW)/scripts/tile_pre_cts.tcl
-export POST_CTS_TCL = $(RAST_FLOW)/scripts/tile_post_cts.tcl
+export POST_CTS_TCL = $(RAST_FLOW)/scripts/post_cts.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(RAST_FLOW)/scripts/tile_global_route.tcl
