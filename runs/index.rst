@@ -118,3 +118,25 @@ a run reaches those stages. Records of the runs follow the table.
      -
      -
      -
+   * - `r09 <r09_make_signoff.rst>`__
+     - tile, top
+     - freeze with the feeder and warp changes (262ae40)
+     - ``make signoff``: top from synthesis to GDS, sign-off and own checks at both levels
+     - tile as r08; top -124.5 placed, -24.9 after the tree, +0.025 at global route, -30.6 signed off
+     - top -1.06 signed off
+     - top 346 buffers at the tree, 549 at global route; -0.7 ps at sign-off (FF, 2 endpoints)
+     - none
+     - top 14,581 to 0 in 7 iterations; sign-off LVS passes
+     - tile 60,985 (r08); top 40,427 own (synthesis)
+     - dies as r07
+   * - `r10 <r10_closure_steps.rst>`__
+     - tile, top
+     - as r09
+     - placement and tree stage from existing databases
+     - tile -17.5 placed, -64.6 after the tree, -63.6 after global routing; top +8.7 placed
+     - tile -0.47 placed, -13.3 after the tree, -8.9 after global routing; top 0 placed
+     - tile 2,041 buffers at the tree
+     -
+     -
+     - tile 63,958, top 42,432 placed (without taps)
+     -

@@ -27,16 +27,16 @@ rast_top,bench_load_cycles_ascending,7540
 rast_top,bench_load_cycles_descending,6892
 rast_top,bench_load_start_cycles_ascending,9452
 rast_top,bench_load_start_cycles_descending,9469
-rast_top,cell_area_um2,7437.23
-rast_top,core_area_um2,163981
-rast_top,die_area_um2,167587
+rast_top,cell_area_um2,7461.88
+rast_top,core_area_um2,164118
+rast_top,die_area_um2,167725
 rast_top,excepted_endpoints,1360
-rast_top,exceptions,18
-rast_top,hold_slack_ns,-0.030344
+rast_top,exceptions,16
+rast_top,hold_slack_ns,-0.000683
 rast_top,max_delays_ns,0.8889
 rast_top,period_ns,0.8889
-rast_top,power_mw,75.4747
-rast_top,setup_slack_ns,-0.013813
-rast_top,synth_cells,40427
-rast_top,timed_endpoints,57303
-rast_top,wire_length_um,597357
+rast_top,power_mw,229.09
+rast_top,setup_slack_ns,-0.030633
+rast_top,synth_cells,41031
+rast_top,timed_endpoints,57801
+rast_top,wire_length_um,604969

@@ -13,64 +13,76 @@ transfer.
 ![rast_top after routing: two columns of four tiles, shown as their abstracts, with the SRAMs, the front end and the row join routed in the spine](doc/images/rast_top_routed.png)
 
 The picture is the flow's own final routing image (OpenROAD-flow-scripts'
-final report) of run r08, copied as it was written.
+final report) of run r09, copied as it was written.
 
-The design is not signed off. Its RTL is frozen (below), and both levels have
-been taken from a clean build through scan, clock trees, routing, fill and
-GDS, and through a full `signoff run` each (r08). Neither run passes: timing,
-slew, port skew, size and the tile's mutation bar are still open, as the table
-and `signoff/pending` show.
+The design is not signed off. Its RTL is frozen (below), and `make signoff`
+has taken both levels to GDS and through a full `signoff run` each and the
+project's own checks (r09). Neither level passes: timing, slew, port skew and
+size are still open, as the table and `signoff/pending` show. Flow steps made
+after r09 (r10) are judged at placement and at the tree so far.
 
 ## RTL freeze
 
 The RTL is frozen at commit `eb3af77`. A later RTL change needs a reason from
-a report, a review or a failing test. One has been made since: each feeder
-compares against its own register of the new word's start row (`d651387`),
-because the binner's word bus crossed the die into the compare in one cycle
-(-143.1 ps placed in r08); at placement the feeders' paths went to +50.5 ps.
-r08's layouts are of the frozen RTL. The outlines that the 58% starting
-utilization of the tile gives (runs r07 and r08):
+a report, a review or a failing test. Two have been made since, and r09's top
+has both:
+
+- Each feeder compares against its own register of the new word's start row
+  (`d651387`), because the binner's word bus crossed the die into the compare
+  in one cycle (-143.1 ps placed in r08). At placement the feeders' paths went
+  to +50.5 ps.
+- The warp's vertex target register keeps its binary code (`761825e`).
+  Synthesis had recoded it one-hot as a state machine, and the sign-off `rtl`
+  check then found 259 warp registers without a matching next state (r08).
+
+The tile's RTL has not changed since the freeze. The outlines that the 58% starting
+utilization of the tile gives (tile r07 to r09, top r09):
 
 | level | core | die | die area |
 |---|---|---|---|
 | `rast_tile` | 122.74 x 122.85 um | 124.90 x 125.01 um | 15,614 um2 |
-| `rast_top` | 323.57 x 506.79 um | 327.89 x 511.11 um | 167,587 um2 (0.168 mm2) |
+| `rast_top` | 323.84 x 506.79 um | 328.16 x 511.11 um | 167,725 um2 (0.168 mm2) |
 
 ## Targets and results
 
 Figures come from the runs in [runs/index.rst](runs/index.rst), named in each
-row, at the RTL freeze unless the row says otherwise. Cycle counts come from
-simulation of the RTL. Sign-off figures (r08) are from `signoff run` on the
-routed, extracted levels; the top's rest on the tile's timing views and the
-SRAM's typical-only model, so its timing, power and drop are estimates.
+row. Cycle counts come from simulation of the RTL. Sign-off figures (r09) are
+from `signoff run` on the routed, extracted levels; r09's tile is r08's
+database, and the top's figures rest on the tile's timing views and the SRAM's
+typical-only model, so its timing, power and drop are estimates. r10 figures
+are from placement and the tree stage, not yet routed.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| frame time, full table (`FIGURE frame_cycles`) | 28,800 cycles | 28,800 | r04, `+test=workload`, again in r08's sign-off |
-| frame packet to last row (`FIGURE frame_total_cycles`) | 35,156 cycles | 28,845 | r04, again in r08's sign-off |
-| bin read to tile input register | 5 cycles | 3 | `make check-latency` |
-| last entry of a row to `row_valid` | 9 cycles | 9, at every row | `make check-latency` |
-| line and branch coverage | 90% | top 99.2% lines, 98.5% branches; tile alone passes | `make bench`, r08 sign-off |
-| tile cells at `AET_DEPTH` 16 | about 26,000, at most 52,000 | 60,985, missed | r07, r08 |
-| top's own cells | about 17,000, at most 34,000 | 40,443, missed | r07 |
-| setup slack at SS, tile | met | -53.8 ps (275 endpoints, TNS -3.95 ns), missed | r08 sign-off |
-| setup slack at SS, top | met | -7.6 ps (4 endpoints), output -13.8 ps, missed | r08 sign-off (estimate) |
-| hold slack, tile | met | -0.2 ps at FF on one endpoint, missed | r08 sign-off |
-| hold slack, top | met | -30.3 ps at FF on 294 endpoints, missed | r08 sign-off (estimate) |
-| slew at the register and gate pins | 0.32 ns | tile 0.404 ns on 152 scan enable pins; top 0.410 ns on 91 pins, missed | r08 sign-off |
-| port register skew | 44.4 ps | tile 50.7 ps, top 105.9 ps, missed | r08 sign-off |
-| scan chains | about 1,000 flops each | top 932 to 933 (core), 525 and 526 (fabric); tile 1,063 to 1,064, over | r07, r08 |
-| scan shift through every chain | every chain | tile 8 of 8, top 74 of 74 (tiles linked), on the routed netlists | r08, `make check-scan-tile`, `check-scan-top` |
-| tile starting utilization | 58% | 58% (67.6% after routing) | r08 |
-| channels between tiles | at most 12 um | 2.19 um | r07, r08 |
-| reserved M7 | one third, bands of at most about 8 um | 0.333, widest band 3.90 um, no signal wire in the bands | r08, `make check-floorplan-final` |
-| global routing overflow | none | none at either level | r08 |
-| detailed routing | no violations | none at either level, no antenna violations | r08 |
-| DRC and LVS | no class beyond a stock block's | both pass at both levels | r08 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; tile's own draw 26 of 30 and 15 of 20 | `make bench`, [tile mutants](runs/tile_mutants.rst) |
-| clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps at 310 ps insertion; top 81.3 ps at 619 ps, tiles' flops within 12 ps of the top's mean | r08, clock report |
-| SLVT at most 25%, RVT at least 30% (by area) | per level | tile 13.4% and 44.1%, top 3.3% and 42.9%; met | r08, `make check-vt-mix` |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.46%; top 1.26% (estimate); met | r08 sign-off |
+| frame time, full table (`FIGURE frame_cycles`) | 28,800 cycles | 28,800 | r04, `+test=workload`, again in r09's sign-off |
+| frame packet to last row (`FIGURE frame_total_cycles`) | 35,156 cycles | 28,845 | r04, again in r09's sign-off |
+| bin read to tile input register | 5 cycles | 3 | `make check-latency`, r09 |
+| last entry of a row to `row_valid` | 9 cycles | 9, at every row | `make check-latency`, r09 |
+| line and branch coverage | 90% | top 99.2% lines, 98.5% branches; tile alone passes | `make bench`, r09 sign-off |
+| tile cells at `AET_DEPTH` 16 | about 26,000, at most 52,000 | 60,985, missed | r07 to r09 |
+| top's own cells | about 17,000, at most 34,000 | 41,031, missed | r09 (40,443 in r07, before the feeder registers) |
+| placed setup at SS, ideal clocks | within about 5% of the period | tile -17.5 ps, top +8.7 ps | r10 |
+| setup slack at SS, tile | met | -53.8 ps (275 endpoints, TNS -3.95 ns), missed | r09 sign-off (r08's database) |
+| setup slack at SS, top | met | -30.6 ps (111 endpoints, TNS -1.06 ns), output -16.7 ps, missed | r09 sign-off (estimate) |
+| hold slack, tile | met | -0.2 ps at FF on one endpoint, missed | r09 sign-off |
+| hold slack, top | met | -0.7 ps at FF on two scan inputs, missed | r09 sign-off (estimate) |
+| flat timing across both levels | met | func SS setup -55.4 ps (scan inputs into the tiles' chains), FF hold -3.6 ps; shift met at SS, hold -3.6 ps at FF | r09, `make check-flat-timing` |
+| slew at the register and gate pins | 0.32 ns | tile 0.404 ns on 152 scan enable pins; top 0.466 ns on 74 pins, missed | r09 sign-off |
+| scan enable slew at placement | | tile 144.6 ps, top 136.3 ps (302.4 and 208.1 ps before) | r10 |
+| port register skew | 44.4 ps | tile 50.7 ps, top 63.8 ps, missed | r09 sign-off |
+| clock slew at TT | 60 ps | tile met; top 99.6 ps on 19 pins, missed | r09 sign-off |
+| scan chains | about 1,000 flops each | top 942 and 943 (core), 525 and 526 (fabric); tile 1,063 and 1,064, over | r09 |
+| scan shift through every chain | every chain | tile 8 of 8, top 74 of 74 (tiles linked), on the routed netlists | r09, `make check-scan-tile`, `check-scan-top` |
+| tile starting utilization | 58% | 57.9% at the floorplan | r09, `make check-floorplan-final` |
+| channels between tiles | at most 12 um | 2.19 um | r07 to r09 |
+| reserved M7 | one third, bands of at most about 8 um | 0.333, no signal wire in the bands | r09, `make check-floorplan-final` |
+| global routing overflow | none | none at either level | r09 |
+| detailed routing | no violations | none at either level (top: 14,581 to 0 in 7 iterations) | r09 |
+| DRC and LVS | no class beyond a stock block's | both pass at both levels (the top's deck on 344 of its 1,716 windows) | r09 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20 (r09); tile's own draw 26 of 30 and 15 of 20 | `make bench`, [tile mutants](runs/tile_mutants.rst) |
+| clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
+| SLVT at most 25%, RVT at least 30% (by area) | per level | tile 13.4% and 44.1%, top 4.0% and 42.4%; met | r09, `make check-vt-mix` |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.46%, top 1.19% (estimate); met | r09 sign-off |
 
 ## Using it
 
@@ -100,19 +112,27 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 ## Open items
 
 Misses that stand are listed in `signoff/pending`, each with its figure:
-both levels' sizes, setup and hold, slew on the scan enable trees, port
-register skew, the top's clock slew, the tile LEF
-that the top was built with, the RTL change after r08's layout, the tile's
-scan chains of 1,064 flops, and reloads during replay.
+both levels' sizes, setup and hold, slew at the pins, port register skew, the
+top's clock slew, four registers of the top's multiplier that the `rtl` check
+does not pair, the tile's scan chains of 1,064 flops, and reloads during
+replay.
 
-Next: the top is to be built again from the routed tile's views (its tree was
-balanced to the tile's tree-stage views, hence the hold misses at FF), with the
-feeder change in; the scan enable trees need shorter leaf nets, the port
-registers their own balancing, and the table slots' clock gates earlier
-enables. Flat timing has run in the functional mode only (r08: setup
--130.9 ps at SS on scan inputs into the tiles, hold -41.6 ps at FF on the
-tiles' outputs into the row join); its shift sessions and the tile-alone
-sessions were left out for time, at 20 to 35 minutes a session.
+r10's steps (scan enable trees with capped leaves, setup repair before the
+tree) are committed but not yet routed. The tile's worst path after its tree,
+from the right edge's area carry into `first`, has 847 ps of logic, and its
+launch and capture clocks part at the root, so the derate costs about 30 ps
+there: it needs a register in the RTL or a shared trunk. The top's registers
+at the foot of the spine (row join, status flags) are clocked about 64 ps after
+the mean. In flat timing the top's functional budget for the scan inputs is
+timed against the tiles' chains (-55.4 ps at SS), and at FF hold misses by
+up to 3.6 ps on a scan input into the parser (as sign-off found), three tile
+inputs of tile 6 from the top (up to 2.1 ps) and one SRAM address pin
+(0.2 ps).
+
+`make signoff` took 4 h 6 min on 10 flow threads with the tile's stages
+already built (r09): the top to GDS in about 1 h 35 min, the project's checks
+in about 70 minutes (eight flat timing sessions of about 15 minutes, two at a
+time), and the top's sign-off in 2 h 27 min beside them, most of it in DRC.
 
 The coverage bar is judged by the sign-off command's own coverage check, which
 `make bench` runs. Flat timing (`make check-flat-timing`) runs in OpenSTA's
