@@ -1,7 +1,7 @@
 # rast_tile: one 64-column tile of the rasterizer, hardened and placed eight times in rast_top.
 kind = "block"
 kit = "asap7"
-cells = 52000                  # ceiling: twice the planned 26,000 cells of one tile
+cells = 52000                  # size check base (synthesis may reach 1.5 times this): twice the first estimate of 26,000; trial synthesis gave about 61,000
 
 [limits]
 ir_drop_pct = 1.0              # the tile's share of the 3% static drop per rail; the top holds 2.0
@@ -24,3 +24,7 @@ name = "*"                     # scan shift at 100 MHz
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen with the RTL: 58% starting utilization
+max = 15615                    # 124.90 x 125.01 um

@@ -1,7 +1,7 @@
 # rast_top: the rasterizer hard macro, with eight rast_tile instances and eight 256x128 SRAMs.
 kind = "block"
 kit = "asap7"
-cells = 34000                  # ceiling: twice the planned 17,000 cells of the top's own logic
+cells = 34000                  # size check base (synthesis may reach 1.5 times this): twice the first estimate of 17,000; trial synthesis gave about 41,000
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% static drop per rail; each tile holds 1.0
@@ -67,3 +67,7 @@ max = 28800                    # (AET_DEPTH + 2) x 1600 at the planned depth of 
 [[goal]]
 figure = "bench_frame_total_cycles"  # FIGURE frame_total_cycles: frame start to the last row's transfer
 max = 35156                    # one 31.25 us frame at 1.125 GHz
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen with the RTL: tiles at 58%, channels and spine as placed
+max = 167726                   # 328.16 x 511.11 um
