@@ -64,13 +64,19 @@ signoff:
 
 .PHONY: signoff-tile signoff-top signoff-checks
 signoff-tile: flow-tile-abstract
-	$(SIGNOFF) run signoff/rast_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_tile
+	@echo "stage rast_tile signoff start $$(date '+%F %T')"
+	$(SIGNOFF) run signoff/rast_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_tile; status=$$?; \
+	  echo "stage rast_tile signoff end $$(date '+%F %T')"; exit $$status
 
 signoff-top: flow-top-final
-	$(SIGNOFF) run signoff/rast_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_top
+	@echo "stage rast_top signoff start $$(date '+%F %T')"
+	$(SIGNOFF) run signoff/rast_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_top; status=$$?; \
+	  echo "stage rast_top signoff end $$(date '+%F %T')"; exit $$status
 
 signoff-checks: flow-top-final
-	$(MAKE) --no-print-directory -k -j 3 checks
+	@echo "stage checks start $$(date '+%F %T')"
+	$(MAKE) --no-print-directory -k -j 3 checks; status=$$?; \
+	  echo "stage checks end $$(date '+%F %T')"; exit $$status
 
 checks: check-scan-tile check-scan-top check-xstate check-latency check-flat-timing check-vt-mix check-floorplan-final
 

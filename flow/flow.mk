@@ -14,6 +14,17 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
 ORFS_TILE = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/rast_tile/config.mk
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/rast_top/config.mk
 
+# Each stage in turn, with its start and end in the log. A stage whose results
+# are current ends at once.
+FLOW_STAGES = synth floorplan place cts grt route finish
+define flow_stages
+for stage in $(2); do \
+  echo "stage $(1) $$stage start $$(date '+%F %T')"; \
+  $(3) $$stage || exit 1; \
+  echo "stage $(1) $$stage end $$(date '+%F %T')"; \
+done
+endef
+
 TILE_RESULTS = $(FLOW_WORK)/results/asap7/rast_tile/base
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/rast_top/base
 
@@ -34,15 +45,17 @@ flow-tile-place:
 
 # Routing, fill, the final report and the GDS
 flow-tile-final:
-	$(ORFS_TILE) finish
+	$(call flow_stages,rast_tile,$(FLOW_STAGES),$(ORFS_TILE))
 
 # Each timing view is written in a session of its own corner, so that the fast
 # view does not get the slow corner's clock-to-output. The views come from the
 # routed tile with its extracted parasitics.
 flow-tile-abstract: flow-tile-final
+	@echo "stage rast_tile views start $$(date '+%F %T')"
 	$(ORFS_TILE) do-generate_abstract CORNERS=slow
 	$(ORFS_TILE) do-generate_abstract CORNERS=typical
 	$(ORFS_TILE) do-generate_abstract CORNERS=fast
+	@echo "stage rast_tile views end $$(date '+%F %T')"
 
 flow-tile-check:
 	$(ORFS_TILE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -86,7 +99,7 @@ flow-top-place: flow-tile-abstract
 	$(ORFS_TOP) place
 
 flow-top-final: flow-tile-abstract
-	$(ORFS_TOP) finish
+	$(call flow_stages,rast_top,$(FLOW_STAGES),$(ORFS_TOP))
 
 flow-top-check:
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -33,10 +33,12 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 
 # FLOORPLAN
-# The outline is square and sized from the synthesized cells, with every flop
-# counted as its scan twin, at the starting utilization below.
+# The outline was frozen with the RTL, sized for 58% starting utilization with
+# every flop counted as its scan twin. The outline script reports the
+# utilization that the current netlist gives in it.
+export DIE_AREA = 0 0 124.902 125.010
+export CORE_AREA = 1.08 1.08 123.822 123.930
 export RAST_UTILIZATION = 58
-export RAST_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(RAST_FLOW)/scripts/tile_outline.tcl
 export FOOTPRINT_TCL = $(RAST_FLOW)/scripts/tile_pins.tcl
 export POST_FLOORPLAN_TCL = $(RAST_FLOW)/scripts/scan_replace.tcl

@@ -48,13 +48,13 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 
 # FLOORPLAN
-# The outline follows from the tile and SRAM sizes and the spine's logic.
+# The outline was frozen with the RTL: two stacks of four tiles and four SRAMs
+# with their feeder strips, and a centre strip for the spine's logic at 50%.
+export DIE_AREA = 0 0 328.158 511.110
+export CORE_AREA = 2.16 2.16 325.998 508.950
 export RAST_CHANNEL_MIN = 2.16
 export RAST_CHANNEL_MAX = 12
 export RAST_FEEDER_STRIP = 10.0
-export RAST_CENTRE_MIN = 20
-export RAST_TOP_UTILIZATION = 50
-export RAST_CORE_MARGIN = 2.16
 export RAST_TILE_KEEPOUT = 1.08
 export RAST_STRAP_PERIOD = 9.6
 export PRE_FLOORPLAN_TCL = $(RAST_FLOW)/scripts/top_outline.tcl

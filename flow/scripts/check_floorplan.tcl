@@ -274,8 +274,12 @@ if {$design eq "rast_tile"} {
     set utilization [expr {100.0 * $cell_area / ([$start_core dx] * double([$start_core dy]))}]
     check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
       [format "utilization: %.1f%% at the start, target %.0f%%" $utilization $target_utilization]
-    check [expr {$::env(RAST_UTILIZATION) == $target_utilization}] \
-      "utilization: the flow sizes the tile at $::env(RAST_UTILIZATION)%"
+    lassign $::env(DIE_AREA) dx0 dy0 dx1 dy1
+    set start_die [$start_block getDieArea]
+    check [expr {[$start_die xMax] == round($dx1 * [$start_block getDbUnitsPerMicron])
+                 && [$start_die yMax] == round($dy1 * [$start_block getDbUnitsPerMicron])}] \
+      [format "outline: die %.3f x %.3f um, frozen at %s x %s" [expr {[$start_die xMax] / double([$start_block getDbUnitsPerMicron])}] \
+        [expr {[$start_die yMax] / double([$start_block getDbUnitsPerMicron])}] $dx1 $dy1]
     odb::dbDatabase_destroy $start_db
   }
 

@@ -17,22 +17,23 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# OUTLINE
-# The height is the taller of the two stacks. The centre strip is as wide as
-# the logic needs at the spine's utilization, less the two feeder strips,
-# whose inner edges lose a macro halo each side.
+# STACKS IN THE FROZEN OUTLINE
+# The macros' sizes come from their abstracts, so a tile that grew would not
+# fit the outline any more.
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set core_width [expr {$x1 - $x0}]
+set core_height [expr {$y1 - $y0}]
 set stack [plan_stack]
-set core_height [expr {ceil([dict get $stack column_height] / 0.27 - 1e-6) * 0.27}]
 set halo $::env(MACRO_ROWS_HALO_X)
 set strip $::env(RAST_FEEDER_STRIP)
-set spine_cells [expr {$cell_area / ($::env(RAST_TOP_UTILIZATION) / 100.0) / $core_height}]
-set centre [expr {max($::env(RAST_CENTRE_MIN), $spine_cells - 2 * ($strip - 2 * $halo) + 4 * $halo)}]
-set core_width [expr {2 * ([dict get $stack tile_width] + $strip + [dict get $stack sram_width]) + $centre}]
-set core_width [expr {ceil($core_width / 0.054) * 0.054}]
+set centre [expr {$core_width - 2 * ([dict get $stack tile_width] + $strip + [dict get $stack sram_width])}]
+if {[dict get $stack column_height] > $core_height || $centre <= 4 * $halo} {
+  error [format "outline: the stacks (%.2f um high) and the centre strip (%.2f um) do not fit the core %.2f x %.2f um" \
+    [dict get $stack column_height] $centre $core_width $core_height]
+}
 
-set margin $::env(RAST_CORE_MARGIN)
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "outline: %.0f um2 of cells with scan flops, centre strip %.1f um, core %.2f x %.2f um" \
-  $cell_area $centre $core_width $core_height]
+# The spine's logic stands in the centre strip and the two feeder strips, each
+# less a macro halo on both sides.
+set spine_area [expr {($centre - 4 * $halo + 2 * ($strip - 2 * $halo)) * $core_height}]
+puts [format "outline: frozen core %.2f x %.2f um, centre strip %.1f um, %.0f um2 of cells with scan flops, %.1f%% of the spine" \
+  $core_width $core_height $centre $cell_area [expr {100.0 * $cell_area / $spine_area}]]
