@@ -18,8 +18,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # TEST MODE
 # Scan mode is low in functional operation, so the reset synchronizers pass
-# their resets and no path starts at the test mode pin.
-set_case_analysis 0 [get_ports scan_mode]
+# their resets and no path starts at the test mode pin. The flow leaves it
+# free, because repair does not size a driver whose net is held constant.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_mode]
+}
 
 # Scan enable is held low in functional sign-off only. The flow leaves it free,
 # so that the scan shift paths are timed at speed and get hold repair.
@@ -30,6 +33,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+
+# The flow splits nets of more than 32 loads. A buffer that drove 123 pins
+# across the spine met the slew limit at placement and broke it routed.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_fanout 32 [current_design]
+}
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers once the tree is

@@ -75,6 +75,11 @@ export PRE_RESIZE_TCL = $(RAST_FLOW)/scripts/resize_fanout.tcl
 export POST_DETAIL_PLACE_TCL = $(RAST_FLOW)/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.60
 
+# REPAIR MARGINS
+# Slew is repaired to 80% of the limit, since routed wires came out longer
+# than the placement's estimate (0.466 ns against 0.32 in r09).
+export SLEW_MARGIN = 20
+
 # CLOCK TREE AND REPAIR
 # The tree builder puts the clock gates on its macro tree and clusters them
 # four at a time over about 250 um, which left the gated flops late. Clusters
