@@ -72,7 +72,7 @@ signoff-top: flow-top-final
 signoff-checks: flow-top-final
 	$(MAKE) --no-print-directory -k -j 3 checks
 
-checks: check-scan-tile check-scan-top check-xstate check-latency check-flat-timing check-vt-mix check-floorplan-final
+checks: check-scan-tile check-scan-top check-xstate check-latency check-multiplier check-flat-timing check-vt-mix check-floorplan-final
 
 clean:
 	rm -rf build/*

@@ -17,6 +17,7 @@ SIM_FEED_LIMIT ?= 5
 SIM_ROW_LIMIT ?= 9
 SIM_BUILD_TIMEOUT ?= 3600
 SIM_RUN_TIMEOUT ?= 900
+SIM_MULTIPLIER_CYCLES ?= 200000
 
 # Cell models are plain gates and flops without delays. Verilator has no X,
 # so initial values are random and each shift runs with two seeds. An output
@@ -28,7 +29,7 @@ SIM_VERILATOR = timeout $(SIM_BUILD_TIMEOUT) verilator --binary --timing -j $(SI
 SIM_MODELS = $(SIM_BUILD)/cells/asap7_cells.v
 SIM_SEEDS = 1 2
 
-.PHONY: check-scan-tile check-scan-top check-xstate check-latency
+.PHONY: check-scan-tile check-scan-top check-xstate check-latency check-multiplier
 
 $(SIM_MODELS): $(SIM_CHECKS)/cell_models.py
 	$(SIM_PYTHON) $< --platform $(SIM_FLOW_HOME)/platforms/asap7 --out $@
@@ -116,6 +117,35 @@ check-latency:
 	$(SIM_PYTHON) $(SIM_CHECKS)/latency.py --log $(SIM_BUILD)/latency/smoke/tb_smoke.log \
 	  --feed-limit $(SIM_FEED_LIMIT) --row-limit $(SIM_ROW_LIMIT) || exit 1; \
 	test $$status -eq 0 || { tail -20 $(SIM_BUILD)/latency/make.log; echo "FAIL latency: the smoke test failed"; exit 1; }
+
+# MULTIPLIER AGAINST THE RTL
+# The sign-off's rtl check pairs no netlist register with bits 13 and 14 of
+# the multiplier's first row register, so the next states of those bits and
+# of the four registers after them rest on this run. The data path is cut from
+# the netlist at its registers and run beside the RTL on random operands, and
+# every bit of a_0, b_0, rows_1_q, sum_2 and carry_2 is compared each cycle.
+$(SIM_BUILD)/multiplier/cut.v: $(SIM_TOP_NETLIST) $(SIM_MODELS) $(SIM_CHECKS)/multiplier_cut.tcl
+	mkdir -p $(dir $@)
+	rm -f $@
+	CUT_NETLIST=$(SIM_TOP_NETLIST) CUT_MODELS=$(SIM_MODELS) CUT_OUT=$@ \
+	  timeout $(SIM_BUILD_TIMEOUT) yosys -c $(SIM_CHECKS)/multiplier_cut.tcl > $(dir $@)cut.log 2>&1 || \
+	  { grep ERROR $(dir $@)cut.log; echo "FAIL multiplier: no cut of $(SIM_TOP_NETLIST)"; exit 1; }
+
+$(SIM_BUILD)/multiplier/obj/tb: $(SIM_BUILD)/multiplier/cut.v $(SIM_CHECKS)/tb_multiplier.sv \
+    $(SIM_HOME)/rtl/top/rast_multiplier.sv $(SIM_HOME)/rtl/common/rast_clock_gate.sv
+	rm -rf $(dir $@)
+	$(SIM_VERILATOR) --top-module tb_multiplier --Mdir $(dir $@) -o tb \
+	  $(SIM_CHECKS)/tb_multiplier.sv $< $(SIM_MODELS) $(SIM_HOME)/rtl/common/rast_clock_gate.sv $(SIM_HOME)/rtl/top/rast_multiplier.sv \
+	  > $(SIM_BUILD)/multiplier/build.log 2>&1 || { tail -20 $(SIM_BUILD)/multiplier/build.log; exit 1; }
+
+check-multiplier: $(SIM_BUILD)/multiplier/obj/tb
+	cd $(SIM_BUILD)/multiplier && for seed in $(SIM_SEEDS); do \
+	  rm -f run_$$seed.log; \
+	  timeout $(SIM_RUN_TIMEOUT) obj/tb +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed \
+	    +cycles=$(SIM_MULTIPLIER_CYCLES) > run_$$seed.log 2>&1; \
+	  grep -E '^(ERROR|PASS|FAIL)' run_$$seed.log; \
+	  grep -q '^PASS multiplier' run_$$seed.log || { echo "FAIL multiplier: seed $$seed"; exit 1; }; \
+	done
 
 # The including makefile keeps its own default goal.
 .DEFAULT_GOAL := $(SIM_DEFAULT_GOAL)
