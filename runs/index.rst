@@ -140,3 +140,14 @@ a run reaches those stages. Records of the runs follow the table.
      -
      - tile 63,958, top 42,432 placed (without taps)
      -
+   * - `multiplier rows <multiplier_pairing.rst>`__
+     - top
+     - as r09
+     - r09's netlists: proof and simulation of the multiplier's registers against the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -

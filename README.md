@@ -97,7 +97,7 @@ platform, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make tile`, `make top` | each level through detailed placement, with the floorplan check and a layout picture |
 | `make flow-tile-clock-report`, `make flow-top-clock-report` | insertion delay and skew at each level's registers (and the tiles' flops at the top) on the tree's database |
 | `make signoff` | both levels from a clean build to GDS, `signoff run` at each level, and the project's own checks; takes hours |
-| `make checks` | the project's own checks: scan shift through every chain at both levels, a four-state reset run, the two latencies, flat timing across both levels, the Vt mix, and the final floorplan |
+| `make checks` | the project's own checks: scan shift through every chain at both levels, a four-state reset run, the two latencies, the top multiplier's registers against the RTL, flat timing across both levels, the Vt mix, and the final floorplan |
 | `python3 tests/tile/run_tile.py --seed 1`, `make -C tests/top bench smoke`, `make -C tests/fe bench` | unit benches of the tile, the back end (with the smoke test of the whole top) and the front end |
 
 Build outputs go to `build/`, which may be a link to a scratch disk.
@@ -113,9 +113,11 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 
 Misses that stand are listed in `signoff/pending`, each with its figure:
 both levels' sizes, setup and hold, slew at the pins, port register skew, the
-top's clock slew, four registers of the top's multiplier that the `rtl` check
-does not pair, the tile's scan chains of 1,064 flops, and reloads during
-replay.
+top's clock slew, the tile's scan chains of 1,064 flops, and reloads during
+replay. The `rtl` check pairs no netlist register with two bits of the top
+multiplier's row register, which the netlist holds correctly (a fault of the
+command, [multiplier rows](runs/multiplier_pairing.rst)), and
+`make check-multiplier` compares those registers with the RTL instead.
 
 r10's steps (scan enable trees with capped leaves, setup repair before the
 tree) are committed but not yet routed. The tile's worst path after its tree,
