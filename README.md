@@ -81,7 +81,7 @@ are from placement and the tree stage, not yet routed.
 | DRC and LVS | no class beyond a stock block's | both pass at both levels (the top's deck on 344 of its 1,716 windows) | r09 sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20 (r09); tile's own draw 26 of 30 and 15 of 20 | `make bench`, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
-| SLVT at most 25%, RVT at least 30% (by area) | per level | tile 13.4% and 44.1%, top 4.0% and 42.4%; met | r09, `make check-vt-mix` |
+| SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.4% and 58.9% of 71,444 cells, top's own 4.8% and 66.9% of 50,596 (by area 13.4% and 44.1%, 4.0% and 42.4%); met | r09, `make check-vt-mix` |
 | static IR drop | 1.0% tile, 2.0% top | tile 0.46%, top 1.19% (estimate); met | r09 sign-off |
 
 ## Using it
