@@ -16,6 +16,8 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/rast_top/config.mk
 
 TILE_RESULTS = $(FLOW_WORK)/results/asap7/rast_tile/base
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/rast_top/base
+TILE_REPORTS = $(FLOW_WORK)/reports/asap7/rast_tile/base
+TOP_REPORTS = $(FLOW_WORK)/reports/asap7/rast_top/base
 
 # TILE
 .PHONY: flow-tile-synth flow-tile-floorplan flow-tile-global-place flow-tile-place
@@ -32,9 +34,12 @@ flow-tile-global-place:
 flow-tile-place:
 	$(ORFS_TILE) place
 
-# Routing, fill, the final report and the GDS
+# Routing and fill, Vt recovery, then the final report and the GDS
 flow-tile-final:
+	$(ORFS_TILE) 6_1_fill $(TILE_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_RESULTS)/6_1_vt_swaps.txt
 	$(ORFS_TILE) finish
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_REPORTS)/vt_after.txt
 
 # Each timing view is written in a session of its own corner, so that the fast
 # view does not get the slow corner's clock-to-output. The views come from the
@@ -86,7 +91,10 @@ flow-top-place: flow-tile-abstract
 	$(ORFS_TOP) place
 
 flow-top-final: flow-tile-abstract
+	$(ORFS_TOP) 6_1_fill $(TOP_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_RESULTS)/6_1_vt_swaps.txt
 	$(ORFS_TOP) finish
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_REPORTS)/vt_after.txt
 
 flow-top-check:
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -113,3 +121,71 @@ flow-top-clean:
 .PHONY: flow-ci
 flow-ci:
 	FLOW_WORK=$(FLOW_WORK)/ci $(FLOW_DIR)/scripts/ci_global_place.sh
+
+# VT RECOVERY
+# A stage between fill and the final report. The routed, filled database is
+# timed in each mode as sign-off times it, cells with slack to spare at SS and
+# FF take a higher threshold, and the final report applies the swap list
+# (vt_apply.tcl), so the final database, the GDS, the views and sign-off all
+# carry it. Afterwards both modes are timed again on the final database, and
+# the stage fails where a mode's worst slack fell below its margin or below
+# its figure before the stage. Margins are in ps and derived in doc/vt_mix.rst.
+VT_CORES ?= 2
+VT_SETUP_MARGIN ?= 10
+VT_HOLD_MARGIN ?= 5
+VT_SHIFT_RESERVE ?= 889
+VT_CHUNK ?= 5000
+VT_SETTINGS = NUM_CORES=$(VT_CORES) RAST_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) RAST_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+  RAST_VT_SHIFT_RESERVE=$(VT_SHIFT_RESERVE) RAST_VT_CHUNK=$(VT_CHUNK)
+# The reports add the typical corner for leakage at TT.
+VT_REPORT_CORNERS = CORNERS='slow fast typical'
+
+define flow_vt
+$(2)/6_1_vt_swaps.txt: $(2)/6_1_fill.odb
+	rm -f $(2)/6_1_fill.spef $(3)/vt_*.txt
+	$(4) $(VT_SETTINGS) $(VT_REPORT_CORNERS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_report.tcl RUN_LOG_NAME_STEM=vt_before_func \
+	  RAST_VT_STAGE=6_1_fill RAST_VT_STEP=before RAST_VT_MODE=func RAST_VT_SDC=$(FLOW_DIR)/constraints/$(1)_func.sdc
+	$(4) $(VT_SETTINGS) $(VT_REPORT_CORNERS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_report.tcl RUN_LOG_NAME_STEM=vt_before_shift \
+	  RAST_VT_STAGE=6_1_fill RAST_VT_STEP=before RAST_VT_MODE=shift RAST_VT_SDC=$(FLOW_DIR)/constraints/$(1)_shift.sdc RAST_VT_SLACKS=1
+	$(4) $(VT_SETTINGS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_recover.tcl RUN_LOG_NAME_STEM=vt_recover \
+	  RAST_VT_STAGE=6_1_fill RAST_VT_SDC=$(FLOW_DIR)/constraints/$(1)_func.sdc
+	rm -f $(FLOW_WORK)/logs/asap7/$(1)/base/6_report.log
+
+$(3)/vt_after.txt: $(2)/6_final.odb
+	rm -f $(3)/vt_after_*.txt
+	$(4) $(VT_SETTINGS) $(VT_REPORT_CORNERS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_report.tcl RUN_LOG_NAME_STEM=vt_after_func \
+	  RAST_VT_STAGE=6_final RAST_VT_STEP=after RAST_VT_MODE=func RAST_VT_SDC=$(FLOW_DIR)/constraints/$(1)_func.sdc
+	$(4) $(VT_SETTINGS) $(VT_REPORT_CORNERS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_report.tcl RUN_LOG_NAME_STEM=vt_after_shift \
+	  RAST_VT_STAGE=6_final RAST_VT_STEP=after RAST_VT_MODE=shift RAST_VT_SDC=$(FLOW_DIR)/constraints/$(1)_shift.sdc
+	$(FLOW_DIR)/scripts/vt_compare.py --setup-margin $(VT_SETUP_MARGIN) --hold-margin $(VT_HOLD_MARGIN) $(3) > $$@.part
+	mv $$@.part $$@
+endef
+$(eval $(call flow_vt,rast_tile,$(TILE_RESULTS),$(TILE_REPORTS),$(ORFS_TILE)))
+$(eval $(call flow_vt,rast_top,$(TOP_RESULTS),$(TOP_REPORTS),$(ORFS_TOP)))
+
+# HAND-OFF VIEWS
+# Per level, from the final database: GDS, abstract, timing views at SS, TT
+# and FF (one session a corner), the netlist with and without supply pins,
+# SPEF for each corner and the constraints of each mode. ASAP7's extraction
+# rules hold one model, so the three SPEFs are the final report's one
+# extraction under each corner's name.
+VIEWS_DIR ?= $(abspath $(FLOW_DIR)/../build/views)
+VIEWS_CORES ?= 2
+VIEW_CORNERS = slow typical fast
+
+define flow_views
+.PHONY: flow-$(1)-views
+flow-$(1)-views:
+	rm -rf $(VIEWS_DIR)/$(1)
+	mkdir -p $(VIEWS_DIR)/$(1)
+	cp $(2)/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
+	$(foreach corner,$(VIEW_CORNERS),cp $(2)/6_final.spef $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef && ) true
+	$(foreach corner,$(VIEW_CORNERS),$(3) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) RAST_VIEWS_DIR=$(VIEWS_DIR)/$(1) RAST_VIEW_STEP=timing RAST_VIEW_CORNER=$(corner) \
+	  RAST_VIEW_SDC=$(FLOW_DIR)/constraints/$(1)_func.sdc && ) true
+	$(foreach mode,func shift,$(3) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(mode) RAST_VIEWS_DIR=$(VIEWS_DIR)/$(1) RAST_VIEW_STEP=constraints RAST_VIEW_CORNER=slow \
+	  RAST_VIEW_MODE=$(mode) RAST_VIEW_SDC=$(FLOW_DIR)/constraints/$(1)_$(mode).sdc && ) true
+endef
+$(eval $(call flow_views,rast_tile,$(TILE_RESULTS),$(ORFS_TILE)))
+$(eval $(call flow_views,rast_top,$(TOP_RESULTS),$(ORFS_TOP)))

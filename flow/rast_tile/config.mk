@@ -65,3 +65,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(RAST_FLOW)/scripts/tile_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1
+
+# FINAL REPORT
+# The Vt recovery stage's swaps are applied to the filled database.
+export PRE_FINAL_REPORT_TCL = $(RAST_FLOW)/scripts/vt_apply.tcl

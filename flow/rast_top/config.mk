@@ -41,6 +41,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAST_SRAM_LIB) $(RAST_TILE_VIEWS)/rast_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAST_SRAM_LIB) $(RAST_TILE_VIEWS)/rast_tile_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAST_SRAM_LIB) $(RAST_TILE_VIEWS)/rast_tile_typical.lib
 
 # SYNTHESIS
 export ADDER_MAP_FILE =
@@ -91,4 +92,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1
 
 # FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(RAST_FLOW)/scripts/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(RAST_FLOW)/scripts/top_final_report.tcl

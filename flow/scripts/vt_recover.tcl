@@ -1,0 +1,210 @@
+source [file join [file dirname [info script]] vt_session.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# MARGINS
+# In ps, derived in the Vt mix notes. A cell in shift mode keeps a period of
+# setup slack in reserve, because only the functional session sees the swaps.
+set setup_margin $::env(RAST_VT_SETUP_MARGIN)
+set hold_margin $::env(RAST_VT_HOLD_MARGIN)
+set shift_reserve $::env(RAST_VT_SHIFT_RESERVE)
+set chunk_size $::env(RAST_VT_CHUNK)
+
+# LEAKAGE OF EACH MASTER AT SS
+# The Liberty files give leakage by state only, so a master's figure is the
+# mean over its states. It serves only to order the swaps.
+set leakage {}
+foreach path $::env(SLOW_LIB_FILES) {
+  set stream [open $path rb]
+  if {[string match *.gz $path]} {
+    zlib push gunzip $stream
+  }
+  set text [read $stream]
+  close $stream
+  foreach chunk [lrange [split [string map [list "\n  cell (" "\x01"] $text] "\x01"] 1 end] {
+    regexp {^\s*"?([A-Za-z0-9_]+)} $chunk -> cell
+    set values [regexp -all -inline {leakage_power \(\) \{\s*value : ([0-9.eE+-]+)} $chunk]
+    set states [expr {[llength $values] / 2}]
+    if {$states > 0} {
+      dict set leakage $cell [expr {[tcl::mathop::+ {*}[lmap {match value} $values {set value}]] / $states}]
+    }
+  }
+}
+puts "vt recovery: leakage of [dict size $leakage] masters"
+
+# SHIFT MODE SLACK
+set shift {}
+set stream [open $::env(REPORTS_DIR)/vt_before_shift_slack.txt]
+while {[gets $stream line] >= 0} {
+  lassign [regexp -all -inline {\S+} $line] name setup hold
+  dict set shift $name [list $setup $hold]
+}
+close $stream
+
+# CANDIDATES
+# Macros, physical cells, dont-touch cells and the clock network keep their
+# masters. A clock cell is one that drives a clock net.
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+set candidates {}
+set kept [dict create clock 0 dont_touch 0 shift 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    continue
+  }
+  if {![regexp {_ASAP7_75t_(SL|L)$} $name]} {
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
+    dict incr kept dont_touch
+    continue
+  }
+  if {[is_clock_cell $inst]} {
+    dict incr kept clock
+    continue
+  }
+  set shift_slack [dict get $shift [$inst getName]]
+  if {[lindex $shift_slack 0] < $shift_reserve || [lindex $shift_slack 1] < $hold_margin} {
+    dict incr kept shift
+    continue
+  }
+  lappend candidates $inst
+}
+puts "vt recovery: [llength $candidates] candidates, kept $kept"
+foreach inst $candidates {
+  set original([$inst getName]) [[$inst getMaster] getName]
+}
+
+# RULE
+# A cell may take a higher threshold while every path through its pins keeps
+# the margins at every corner loaded (SS and FF).
+proc cell_pins {inst} {
+  global pins
+  set name [$inst getName]
+  if {![info exists pins($name)]} {
+    set pins($name) [get_pins -of_objects [get_cells $name]]
+  }
+  return $pins($name)
+}
+
+proc meets_margins {inst} {
+  global setup_margin hold_margin
+  foreach pin [cell_pins $inst] {
+    if {[get_property $pin slack_max] < $setup_margin || [get_property $pin slack_min] < $hold_margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc twin {master_name from to} {
+  regsub "_ASAP7_75t_${from}\$" $master_name "_ASAP7_75t_${to}" name
+  return $name
+}
+
+# SWAPS
+# Each step takes the cells of one threshold in order of the leakage that
+# they save, a chunk at a time. A chunk's cells that meet the margins are
+# swapped, the design is timed again, and the cells that then miss them are
+# swapped back until none does. A second sweep offers the cells swapped back
+# once more.
+set swapped {}
+foreach {from to} {SL L L R} {
+  set offered {}
+  foreach inst $candidates {
+    set name [[$inst getMaster] getName]
+    if {![regexp "_ASAP7_75t_${from}\$" $name]} {
+      continue
+    }
+    set target [twin $name $from $to]
+    if {![dict exists $leakage $name] || ![dict exists $leakage $target] || [$db findMaster $target] eq "NULL"} {
+      continue
+    }
+    lappend offered [list $inst [expr {[dict get $leakage $name] - [dict get $leakage $target]}]]
+  }
+  set offered [lmap entry [lsort -real -decreasing -index 1 $offered] {lindex $entry 0}]
+
+  foreach sweep {1 2} {
+    set accepted 0
+    set returned 0
+    set waiting {}
+    for {set first 0} {$first < [llength $offered]} {incr first $chunk_size} {
+      set chunk {}
+      foreach inst [lrange $offered $first [expr {$first + $chunk_size - 1}]] {
+        if {[regexp "_ASAP7_75t_${from}\$" [[$inst getMaster] getName]] && [meets_margins $inst]} {
+          lappend chunk $inst
+        } else {
+          lappend waiting $inst
+        }
+      }
+      foreach inst $chunk {
+        set name [[$inst getMaster] getName]
+        $inst swapMaster [$db findMaster [twin $name $from $to]]
+      }
+      while {[llength $chunk] > 0} {
+        set missing {}
+        foreach inst $chunk {
+          if {![meets_margins $inst]} {
+            lappend missing $inst
+          }
+        }
+        if {[llength $missing] == 0} {
+          break
+        }
+        foreach inst $missing {
+          $inst swapMaster [$db findMaster [twin [[$inst getMaster] getName] $to $from]]
+          lappend waiting $inst
+        }
+        incr returned [llength $missing]
+        set chunk [lmap inst $chunk {if {$inst in $missing} continue; set inst}]
+      }
+      incr accepted [llength $chunk]
+      puts "vt recovery: $from to $to, sweep $sweep, [expr {min($first + $chunk_size, [llength $offered])}] of [llength $offered] offered, $accepted swapped, $returned swapped back"
+    }
+    set offered $waiting
+  }
+}
+
+# FINAL CHECK
+# Swapping back changes other cells' paths too, so every swapped cell is
+# checked once more, and one that misses the margins returns to its own master.
+set changed {}
+foreach inst $candidates {
+  if {[[$inst getMaster] getName] ne $original([$inst getName])} {
+    lappend changed $inst
+  }
+}
+for {set round 1} {$round <= 5} {incr round} {
+  set missing [lmap inst $changed {if {[meets_margins $inst]} continue; set inst}]
+  puts "vt recovery: final check $round, [llength $missing] of [llength $changed] swapped cells miss the margins"
+  if {[llength $missing] == 0} {
+    break
+  }
+  foreach inst $missing {
+    $inst swapMaster [$db findMaster $original([$inst getName])]
+  }
+  set changed [lmap inst $changed {if {$inst in $missing} continue; set inst}]
+}
+if {[llength $missing] > 0} {
+  error "vt recovery: [llength $missing] swapped cells still miss the margins"
+}
+
+# SWAP LIST
+set stream [open $::env(RESULTS_DIR)/6_1_vt_swaps.txt.part w]
+puts $stream "# instance, master in the routed database, master after Vt recovery"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $changed] {
+  puts $stream "[$inst getName] $original([$inst getName]) [[$inst getMaster] getName]"
+}
+close $stream
+file rename -force $::env(RESULTS_DIR)/6_1_vt_swaps.txt.part $::env(RESULTS_DIR)/6_1_vt_swaps.txt
+puts "vt recovery: [llength $changed] cells swapped"
