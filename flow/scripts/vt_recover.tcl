@@ -42,12 +42,15 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 # CANDIDATES
-# Macros, physical cells, dont-touch cells and the clock network keep their
-# masters. A clock cell is one that drives a clock net.
-proc is_clock_cell {inst} {
+# Macros, physical cells, dont-touch cells and every cell on a clock net keep
+# their masters: the tree's buffers, clock gates and dummy loads, and the
+# registers. A higher-threshold register has less clock pin capacitance, which
+# moves its leaf's arrival and the paths of every register on the leaf, and
+# the mean arrival that the port budgets count from.
+proc on_clock_net {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       return 1
     }
   }
@@ -69,7 +72,7 @@ foreach inst [$block getInsts] {
     dict incr kept dont_touch
     continue
   }
-  if {[is_clock_cell $inst]} {
+  if {[on_clock_net $inst]} {
     dict incr kept clock
     continue
   }
@@ -87,20 +90,51 @@ foreach inst $candidates {
 
 # RULE
 # A cell may take a higher threshold while every path through its pins keeps
-# the margins at every corner loaded (SS and FF).
+# the margins at every corner loaded (SS and FF). Two of its effects reach
+# paths that do not pass through it. Its weaker output gives a slower slew at
+# the cells that it drives, and the timer carries the worst slew at a pin into
+# every path through it, so setup is also checked at those cells' outputs. Its
+# inputs load their drivers slightly less, which speeds up the drivers' other
+# paths, so hold is also checked at those drivers.
 proc cell_pins {inst} {
-  global pins
+  global pins drivers loads
   set name [$inst getName]
   if {![info exists pins($name)]} {
-    set pins($name) [get_pins -of_objects [get_cells $name]]
+    set pins($name) [get_pins -of_objects [sta::find_instance $name]]
+    set drivers($name) {}
+    set loads($name) {}
+    foreach pin $pins($name) {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend drivers($name) {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+        lappend drivers($name) {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
+      } else {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          lappend loads($name) {*}[get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+        }
+      }
+    }
   }
   return $pins($name)
 }
 
 proc meets_margins {inst} {
-  global setup_margin hold_margin
+  global setup_margin hold_margin drivers loads
   foreach pin [cell_pins $inst] {
     if {[get_property $pin slack_max] < $setup_margin || [get_property $pin slack_min] < $hold_margin} {
+      return 0
+    }
+  }
+  foreach pin $loads([$inst getName]) {
+    if {[get_property $pin slack_max] < $setup_margin} {
+      return 0
+    }
+  }
+  foreach pin $drivers([$inst getName]) {
+    if {[get_property $pin slack_min] < $hold_margin} {
       return 0
     }
   }
@@ -118,7 +152,6 @@ proc twin {master_name from to} {
 # swapped, the design is timed again, and the cells that then miss them are
 # swapped back until none does. A second sweep offers the cells swapped back
 # once more.
-set swapped {}
 foreach {from to} {SL L L R} {
   set offered {}
   foreach inst $candidates {
@@ -130,7 +163,8 @@ foreach {from to} {SL L L R} {
     if {![dict exists $leakage $name] || ![dict exists $leakage $target] || [$db findMaster $target] eq "NULL"} {
       continue
     }
-    lappend offered [list $inst [expr {[dict get $leakage $name] - [dict get $leakage $target]}]]
+    set saving($inst) [expr {[dict get $leakage $name] - [dict get $leakage $target]}]
+    lappend offered [list $inst $saving($inst)]
   }
   set offered [lmap entry [lsort -real -decreasing -index 1 $offered] {lindex $entry 0}]
 
@@ -161,12 +195,21 @@ foreach {from to} {SL L L R} {
         if {[llength $missing] == 0} {
           break
         }
+        # Half of the cells that miss, those that save least, are swapped
+        # back at a time, so that a path shared by several swaps keeps those
+        # that save most.
+        if {[llength $missing] > 16} {
+          set missing [lmap entry [lsort -real -index 1 [lmap inst $missing {list $inst $saving($inst)}]] {lindex $entry 0}]
+          set missing [lrange $missing 0 [expr {[llength $missing] / 2 - 1}]]
+        }
+        array unset back
         foreach inst $missing {
           $inst swapMaster [$db findMaster [twin [[$inst getMaster] getName] $to $from]]
           lappend waiting $inst
+          set back($inst) 1
         }
         incr returned [llength $missing]
-        set chunk [lmap inst $chunk {if {$inst in $missing} continue; set inst}]
+        set chunk [lmap inst $chunk {if {[info exists back($inst)]} continue; set inst}]
       }
       incr accepted [llength $chunk]
       puts "vt recovery: $from to $to, sweep $sweep, [expr {min($first + $chunk_size, [llength $offered])}] of [llength $offered] offered, $accepted swapped, $returned swapped back"
