@@ -11,7 +11,7 @@ CI_TILE = $(FLOW_WORK)/ci/results/asap7/rast_tile/base
 CI_TOP_WORK = $(FLOW_WORK)/ci-top
 CI_TOP = $(CI_TOP_WORK)/results/asap7/rast_top/base
 
-.PHONY: all test model cases lock bench early-tile early-top tile top signoff checks clean
+.PHONY: all test model cases lock bench early-tile early-top tile top signoff checks views vt-doc clean
 
 # CHECKS RUN BY CI
 # The three groups share no files, so make -j runs them side by side.
@@ -73,6 +73,20 @@ signoff-checks: flow-top-final
 	$(MAKE) --no-print-directory -k -j 3 checks
 
 checks: check-scan-tile check-scan-top check-xstate check-latency check-flat-timing check-vt-mix check-floorplan-final
+
+# VT MIX NOTES
+# Written from the Vt recovery stage's reports of both levels. VT_RUN names
+# the run that made them.
+VT_RUN ?= $(error name the run that made the reports, e.g. VT_RUN=r12)
+vt-doc:
+	$(PYTHON) doc/generate_vt_mix.py --work build/flow --run "$(VT_RUN)" --output doc/vt_mix.rst
+
+# HAND-OFF
+# The views of both levels into build/views, then the checks on the top's
+# abstract and timing view
+views:
+	$(MAKE) --no-print-directory flow-rast_tile-views flow-rast_top-views
+	$(MAKE) --no-print-directory -k check-lef-bands check-lib-readback
 
 clean:
 	rm -rf build/*
