@@ -9,6 +9,7 @@ PHYS_TOP_RESULTS ?= $(PHYS_WORK)/results/asap7/rast_top/base
 PHYS_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 PHYS_CONSTRAINTS ?= $(PHYS_HOME)/flow/constraints
 PHYS_BUILD ?= $(PHYS_HOME)/build/checks/phys
+PHYS_VIEWS ?= $(PHYS_HOME)/build/views
 
 # SETTINGS
 # Negative slack fails by default. PHYS_SLACK_FAILS=0 reports it only.
@@ -28,7 +29,7 @@ PHYS_CORNERS = slow fast
 PHYS_RCX_MODEL_slow ?= 0
 PHYS_RCX_MODEL_fast ?= 0
 
-.PHONY: check-flat-timing check-vt-mix check-floorplan-final
+.PHONY: check-flat-timing check-vt-mix check-floorplan-final check-lef-bands check-lib-readback
 
 # PARASITICS
 # Extraction for each level and corner
@@ -89,5 +90,21 @@ check-floorplan-final:
 	PHYS_TILE_ODB=$(PHYS_TILE_RESULTS)/6_final.odb PHYS_TILE_FLOORPLAN_ODB=$(PHYS_TILE_RESULTS)/2_1_floorplan.odb \
 	  PHYS_TOP_ODB=$(PHYS_TOP_RESULTS)/6_final.odb PHYS_MAX_BAND=$(PHYS_MAX_BAND) \
 	  $(PHYS_RUN) $(PHYS_BUILD)/floorplan_final.log $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/floorplan_final.tcl
+
+# HAND-OFF VIEWS
+# The top's abstract against the reserved M7 bands of its final database
+check-lef-bands:
+	PHYS_TOP_ODB=$(PHYS_TOP_RESULTS)/6_final.odb PHYS_TOP_LEF=$(PHYS_VIEWS)/rast_top/rast_top.lef PHYS_TOP_NAME=rast_top \
+	  $(PHYS_RUN) $(PHYS_BUILD)/lef_bands.log $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/lef_bands.tcl
+
+# Port paths of the top at SS, timed once on its netlist and SPEF and once on
+# its timing view in a wrapper
+check-lib-readback:
+	mkdir -p $(PHYS_BUILD)/readback
+	$(foreach side,netlist model,PHYS_SIDE=$(side) PHYS_VIEWS=$(PHYS_VIEWS)/rast_top PLATFORM_DIR=$(PHYS_PLATFORM) \
+	  PHYS_TILE_LIB=$(PHYS_TILE_RESULTS)/rast_tile_slow.lib PHYS_WORK=$(PHYS_BUILD)/readback \
+	  PHYS_OUT=$(PHYS_BUILD)/readback/$(side).txt \
+	  $(PHYS_RUN) $(PHYS_BUILD)/readback/$(side).log $(PHYS_STA) $(PHYS_SCRIPTS)/lib_readback.tcl && ) true
+	$(PHYS_SCRIPTS)/lib_compare.py $(PHYS_BUILD)/readback/netlist.txt $(PHYS_BUILD)/readback/model.txt
 
 .DEFAULT_GOAL := $(PHYS_DEFAULT_GOAL)

@@ -28,7 +28,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views leave the clock ports without a driver, because
+# write_timing_model would add its delay to every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(RAST_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk fab_clk}]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
