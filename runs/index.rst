@@ -140,3 +140,14 @@ a run reaches those stages. Records of the runs follow the table.
      -
      - tile 63,958, top 42,432 placed (without taps)
      -
+   * - `Vt recovery on r09 <vt_recovery_r09.rst>`__
+     - tile, top
+     - as r09
+     - Vt recovery stage, final report and GDS on copies of r09's filled databases; hand-off views
+     - tile -53.81 to -53.62, top -30.63 to -29.74 (stage's own timing, as sign-off's)
+     - tile -3.96 to -3.85, top -1.08 to -1.05
+     - unchanged: tile -3.46 ps, top -3.42 ps at FF
+     - as r09
+     - as r09 (no wire changed)
+     - tile 71,444, top 50,596 own (final, without fillers, decaps and taps)
+     - dies as r07

@@ -82,6 +82,8 @@ are from placement and the tree stage, not yet routed.
 | mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20 (r09); tile's own draw 26 of 30 and 15 of 20 | `make bench`, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.4% and 58.9% of 71,444 cells, top's own 4.8% and 66.9% of 50,596 (by area 13.4% and 44.1%, 4.0% and 42.4%); met | r09, `make check-vt-mix` |
+| the same after Vt recovery | per level | tile 12.9% and 66.2%, top's own 1.7% and 75.5%; met | [Vt recovery on r09](runs/vt_recovery_r09.rst) |
+| leakage after Vt recovery, without losing slack | | tile -13.6% at SS (1181.6 to 1021.4 uW), top's own -20.9% (603.0 to 477.1 uW, estimate); no mode's worst slack lower | [Vt recovery on r09](runs/vt_recovery_r09.rst), [doc/vt_mix.rst](doc/vt_mix.rst) |
 | static IR drop | 1.0% tile, 2.0% top | tile 0.46%, top 1.19% (estimate); met | r09 sign-off |
 
 ## Using it
@@ -96,7 +98,9 @@ platform, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile`, `make top` | each level through detailed placement, with the floorplan check and a layout picture |
 | `make flow-tile-clock-report`, `make flow-top-clock-report` | insertion delay and skew at each level's registers (and the tiles' flops at the top) on the tree's database |
-| `make signoff` | both levels from a clean build to GDS, `signoff run` at each level, and the project's own checks; takes hours |
+| `make signoff` | both levels from a clean build to GDS, with the Vt recovery stage between fill and the final report, `signoff run` at each level, and the project's own checks; takes hours |
+| `make views` | the hand-off views of both levels into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode), with the check of the top's LEF against the reserved M7 bands and the top's Liberty timed against its netlist |
+| `make vt-doc VT_RUN=...` | writes [doc/vt_mix.rst](doc/vt_mix.rst) from the Vt recovery stage's reports |
 | `make checks` | the project's own checks: scan shift through every chain at both levels, a four-state reset run, the two latencies, flat timing across both levels, the Vt mix, and the final floorplan |
 | `python3 tests/tile/run_tile.py --seed 1`, `make -C tests/top bench smoke`, `make -C tests/fe bench` | unit benches of the tile, the back end (with the smoke test of the whole top) and the front end |
 
@@ -107,6 +111,8 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 - [doc/spec.rst](doc/spec.rst): the specification, with the arithmetic, the pipeline, clocks, timing budget and test
 - [doc/interface.rst](doc/interface.rst): ports, packets, resets and outcomes
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and what covers each
+- [doc/vt_mix.rst](doc/vt_mix.rst): the Vt budget, the recovery stage and its margins, with its figures (generated)
+- [doc/integration.rst](doc/integration.rst): outline, pins, reserved bands, power, clocks, budgets, scan and the views for the chip team
 - [runs/index.rst](runs/index.rst): the table of runs and their records
 
 ## Open items
@@ -114,8 +120,9 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 Misses that stand are listed in `signoff/pending`, each with its figure:
 both levels' sizes, setup and hold, slew at the pins, port register skew, the
 top's clock slew, four registers of the top's multiplier that the `rtl` check
-does not pair, the tile's scan chains of 1,064 flops, and reloads during
-replay.
+does not pair, the tile's scan chains of 1,064 flops, reloads during
+replay, and the top's timing view, which is up to 9.8 ps off its netlist on
+port to register paths (`make views`).
 
 r10's steps (scan enable trees with capped leaves, setup repair before the
 tree) are committed but not yet routed. The tile's worst path after its tree,
