@@ -107,17 +107,9 @@ foreach vt {SL L R} {
   record area_${vt}_um2 [format %.2f $area($vt)]
 }
 
-# Pin slack properties come in the constraints' unit (ps)
-if {$::env(DESIGN_NAME) eq "rast_tile"} {
-  set probe inf
-  foreach pin [get_pins -hierarchical g_group*g_column*u_column.total*/D] {
-    set probe [expr {min($probe, [get_property $pin slack_max])}]
-  }
-  puts "vt report: probe [get_property [lindex [get_pins -hierarchical g_group*g_column*u_column.total*/D] 0] slack_max] worst $probe"
-}
-
 # SLACK BY INSTANCE
-# Worst setup and hold slack over each cell's pins, for the recovery step
+# Worst setup and hold slack over each cell's pins, for the recovery step, in
+# the constraints' unit (ps)
 if {[info exists ::env(RAST_VT_SLACKS)]} {
   set stream [open $::env(REPORTS_DIR)/vt_${step}_${mode}_slack.txt w]
   foreach inst [$block getInsts] {
