@@ -400,6 +400,16 @@ has eight chains (``[71:64]``, about 930 flops each) and its fabric logic two
 holds their outputs inactive. ASAP7's scan flop has only an inverted output,
 so chains invert.
 
+The shift time sets the chain length. All chains shift together at 100 MHz,
+so a load or unload takes 10 ns for each flop of the longest chain, and chains
+of about 1,000 flops load in about 10 us. A tile has 8,511 flops and eight
+scan ports, so its chains hold 1,063 or 1,064 flops and take 10.64 us, 6% over
+that bar, while the top's own chains hold about 940 (9.4 us). Spread over all
+74 chain ports, the block's 76,700 flops would give 1,037 a chain. A tile
+meets 1,000 only with a ninth chain (946 flops), which needs a ninth pair of
+scan ports on every tile and eight more pairs at the top, so the tile's chain
+length stays a listed miss.
+
 ``scan_en`` would not reach every SE pin and clock gate within one core period,
 so it is registered without reset once in each tile (``scan_en_q``) and once in
 each of the top's domains (``scan_en_core_q`` on ``clk``, ``scan_en_fab_q`` on
