@@ -6,6 +6,7 @@ all: test
 include flow/flow.mk
 include checks/sim.mk
 include checks/phys.mk
+include checks/formal.mk
 
 CI_TILE = $(FLOW_WORK)/ci/results/asap7/rast_tile/base
 CI_TOP_WORK = $(FLOW_WORK)/ci-top
@@ -72,7 +73,7 @@ signoff-top: flow-top-final
 signoff-checks: flow-top-final
 	$(MAKE) --no-print-directory -k -j 3 checks
 
-checks: check-scan-tile check-scan-top check-xstate check-latency check-flat-timing check-vt-mix check-floorplan-final
+checks: check-scan-tile check-scan-top check-scan-enable check-xstate check-latency check-flat-timing check-vt-mix check-floorplan-final
 
 clean:
 	rm -rf build/*
