@@ -15,6 +15,16 @@ set_timing_derate -late 1.05 -net_delay
 # so that the scan shift paths are timed at speed and get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+
+  # scan_en_q takes scan_en on every edge, with no reset or enable (make
+  # check-scan-enable proves it), so it holds 0 from the first edge on. The
+  # register has only an inverted output, which is held at 1.
+  set_case_analysis 1 [get_pins {scan_en_q$_DFF_P_/QN}]
+
+  # With SE low every scan flop takes D. The scan flop's Liberty keeps one SI
+  # check without a condition, which OpenSTA times whatever SE is, so the SI
+  # checks are disabled here.
+  set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 }
 
 # DRIVERS AND LOADS
@@ -41,3 +51,10 @@ set_input_delay {*}$outside -max $outside_delay $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $outside_delay $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# TEST PORTS
+# scan_out carries the last flop of its chain, which is read only in shift,
+# so functional sign-off does not time it. The flow keeps its budget.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -to [get_ports scan_out*]
+}

@@ -25,6 +25,24 @@ set_case_analysis 0 [get_ports scan_mode]
 # so that the scan shift paths are timed at speed and get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+
+  # Each scan enable register takes scan_en on every edge of its clock, with no
+  # reset or enable (make check-scan-enable proves it), so it holds 0 from its
+  # first edge on. The registers have only an inverted output, held at 1.
+  set_case_analysis 1 [get_pins {scan_en_core_q$_DFF_P_/QN scan_en_fab_q$_DFF_P_/QN}]
+
+  # Sign-off reads the tile's views, which hide its own scan enable register.
+  # Flat timing links the tile's netlist instead.
+  set tile_scan_enables [get_pins -quiet {u_tile_*/scan_en_q$_DFF_P_/QN}]
+  if {[llength $tile_scan_enables] > 0} {
+    # Each tile's register holds 0 in the same way.
+    set_case_analysis 1 $tile_scan_enables
+  }
+
+  # With SE low every scan flop takes D. The scan flop's Liberty keeps one SI
+  # check without a condition, which OpenSTA times whatever SE is, so the SI
+  # checks are disabled here.
+  set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 }
 
 # DRIVERS AND LOADS
@@ -89,6 +107,17 @@ set_input_delay {*}$fabric -max [expr {0.2 * $fabric_period}] $fabric_test_input
 set_input_delay {*}$fabric -min 0 $fabric_test_inputs
 set_output_delay {*}$fabric -max [expr {0.2 * $fabric_period}] $fabric_test_outputs
 set_output_delay {*}$fabric -min 0 $fabric_test_outputs
+
+# Functional sign-off leaves out two kinds of scan path. The flow keeps their
+# budgets.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # scan_out shows the last flop of each chain and is read only in shift.
+  set_false_path -to [get_ports scan_out*]
+
+  # The tile's views check scan_in at its pins in every mode, while inside the
+  # tile scan_en_q deselects every SI pin.
+  set_false_path -through [get_pins {u_tile_*/scan_in[*]}]
+}
 
 # ASYNCHRONOUS RESETS
 set_input_delay 0 -clock clk [get_ports rst_n]
