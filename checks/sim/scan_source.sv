@@ -37,6 +37,10 @@ module scan_source #(
         state[chain] = state[chain] ^ (state[chain] << 5);
         scan_in[chain] = state[chain][0];
       end
+      // scan_out is valid only in shift, so it is never read with scan_en low.
+      if (scan_en !== 1'b1) begin
+        $fatal(1, "scan shift: scan_out read with scan_en %b in cycle %0d", scan_en, cycle);
+      end
       $fdisplay(log_file, "%b %b", scan_in, scan_out);
     end
     $fclose(log_file);

@@ -82,7 +82,6 @@ module tb_xstate #(
       expect_known("sts_warp_overflow", SCAN'(sts_warp_overflow), 1);
       expect_known("sts_bin_overflow", SCAN'(sts_bin_overflow), 8);
       expect_known("sts_aet_overflow", SCAN'(sts_aet_overflow), 8);
-      expect_known("scan_out", scan_out, SCAN);
     end
   end
 

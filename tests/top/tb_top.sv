@@ -510,7 +510,7 @@ module tb_top;
     reset_core(5);
     clear_logs();
 
-    if (row_valid !== 1'b0 || sts_busy !== 1'b0 || sts_bin_overflow !== 8'd0 || scan_out !== 74'd0) begin
+    if (row_valid !== 1'b0 || sts_busy !== 1'b0 || sts_bin_overflow !== 8'd0) begin
       $display("ERROR: outputs after reset");
       errors++;
     end
