@@ -33,7 +33,7 @@ port                       dir   clock      meaning
 ``scan_en``                in    shift      scan shift enable, seen by the chains one cycle later
 ``scan_mode``              in    shift      test mode, holds the reset synchronizers inactive
 ``scan_in[73:0]``          in    shift      chain inputs: ``[63:0]`` tiles, ``[71:64]`` core, ``[73:72]`` fabric
-``scan_out[73:0]``         out   shift      chain outputs, same order
+``scan_out[73:0]``         out   shift      chain outputs, same order, valid only in shift
 =========================  ====  =========  =================================================
 
 A transfer happens on a rising edge of its clock when valid and ready are both
@@ -183,6 +183,10 @@ that first samples ``scan_en`` low is still a shift edge, and the one after it
 captures. A test pattern is thus applied with ``scan_en`` moved one cycle
 earlier than for an unregistered enable, in both directions.
 
+``scan_out`` is valid only in shift, where it is timed against the 10 ns shift
+clock. In functional operation each bit follows the last flop of its chain at
+the core clock with no timing guarantee, and must not be read.
+
 Tile ports
 ----------
 
@@ -207,7 +211,7 @@ port                       dir   meaning
 ``sts_clear``              in    one-cycle pulse: clear the sticky flag
 ``scan_en``                in    scan shift enable
 ``scan_in[7:0]``           in    chain inputs
-``scan_out[7:0]``          out   chain outputs
+``scan_out[7:0]``          out   chain outputs, valid only in shift
 =========================  ====  ==================================================
 
 After reset a tile holds ``FEED_CREDITS`` (8) credits towards the feeder,

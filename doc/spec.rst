@@ -408,6 +408,15 @@ and the test enables of their own domain. Every chain thus has one cycle of
 enable latency, and shifting starts on the second rising edge after
 ``scan_en`` rises.
 
+In functional operation ``scan_en`` is held low, so each scan enable register
+holds 0 from its first clock edge on, and every SE pin and clock gate test
+enable stays low. The functional timing mode states this. It holds the
+registers' outputs constant, leaves out the scan flops' SI checks and every
+path through a tile's ``scan_in``, and does not time ``scan_out``, which is
+valid only in shift. ``make check-scan-enable`` proves on the RTL that each of
+the ten registers takes ``scan_en`` on every edge of its clock, with no reset
+or enable. The shift mode times the chains and the scan ports at 10 ns.
+
 Size
 ----
 
