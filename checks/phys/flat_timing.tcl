@@ -178,6 +178,27 @@ if {$scope eq "flat"} {
   }
 }
 
+# HOLD AT THE TILE INPUTS
+# The worst hold at every register that a tile input reaches: from the top's
+# registers in flat timing, from the input's budget in the tile alone. The
+# summary pairs the two by register, which sizes the hold margin that a tile
+# input needs.
+if {$scope eq "flat"} {
+  set tile_inputs [get_pins -of_objects [get_cells $tiles] -filter "direction == input && name != clk"]
+  set ends [find_timing_paths -path_delay min -through $tile_inputs -group_path_count 100000 \
+    -endpoint_path_count 1]
+} else {
+  set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 100000 \
+    -endpoint_path_count 1]
+}
+if {[llength $ends] == 0} {
+  stop "no hold path from a tile input"
+}
+foreach end $ends {
+  puts [format "input hold: %s %s %s %.1f ps at %s" $scope $mode $corner [get_property $end slack] \
+    [get_full_name [get_property $end endpoint]]]
+}
+
 # HOLD BETWEEN REGISTERS OF ONE TILE
 # One search for each tile, from its registers to its registers, so that
 # paths from the tile's ports and from other tiles are left out and the
