@@ -56,17 +56,25 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival fab_clk]
 
+# The flow holds every input RAST_INPUT_HOLD_MARGIN ps above its hold budget,
+# because flat timing, whose mean arrival takes in the tiles' flops, reads the
+# inputs' hold lower than the top alone.
+set input_hold 0
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set input_hold [expr {-$::env(RAST_INPUT_HOLD_MARGIN)}]
+}
+
 # INGRESS, FAB_CLK
 set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
 set_input_delay {*}$fabric -max 1000 $ingress_inputs
-set_input_delay {*}$fabric -min 0 $ingress_inputs
+set_input_delay {*}$fabric -min $input_hold $ingress_inputs
 set_output_delay {*}$fabric -max 1000 [get_ports s_axis_tready]
 set_output_delay {*}$fabric -min 0 [get_ports s_axis_tready]
 
 # ROW OUTPUT, CLK
 set row_outputs [get_ports {row_data[*] row_valid row_last}]
 set_input_delay {*}$core -max 360 [get_ports row_ready]
-set_input_delay {*}$core -min 0 [get_ports row_ready]
+set_input_delay {*}$core -min $input_hold [get_ports row_ready]
 set_output_delay {*}$core -max 360 $row_outputs
 set_output_delay {*}$core -min 0 $row_outputs
 
@@ -84,7 +92,7 @@ for {set chain 0} {$chain < 72} {incr chain} {
   lappend core_test_outputs [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core -max [expr {0.2 * $clk_period}] $core_test_inputs
-set_input_delay {*}$core -min 0 $core_test_inputs
+set_input_delay {*}$core -min $input_hold $core_test_inputs
 set_output_delay {*}$core -max [expr {0.2 * $clk_period}] $core_test_outputs
 set_output_delay {*}$core -min 0 $core_test_outputs
 
@@ -96,7 +104,7 @@ set_output_delay {*}$core -min 0 $core_test_outputs
 # these paths do not exist.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$fabric -max [expr {0.2 * $fabric_period}] -add_delay [get_ports scan_en]
-  set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min $input_hold -add_delay [get_ports scan_en]
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
   set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
@@ -104,7 +112,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 set fabric_test_inputs [get_ports {scan_in[72] scan_in[73]}]
 set fabric_test_outputs [get_ports {scan_out[72] scan_out[73]}]
 set_input_delay {*}$fabric -max [expr {0.2 * $fabric_period}] $fabric_test_inputs
-set_input_delay {*}$fabric -min 0 $fabric_test_inputs
+set_input_delay {*}$fabric -min $input_hold $fabric_test_inputs
 set_output_delay {*}$fabric -max [expr {0.2 * $fabric_period}] $fabric_test_outputs
 set_output_delay {*}$fabric -min 0 $fabric_test_outputs
 

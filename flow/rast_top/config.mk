@@ -81,6 +81,9 @@ export PLACE_DENSITY = 0.60
 # of up to eight within 50 um kept the registers within 58 ps (P1 to P99).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 8 -macro_clustering_max_diameter 50
 export HOLD_SLACK_MARGIN = 15
+# Flat timing read hold at the top's inputs 2.9 ps below the top alone at FF
+# (r09), so the flow holds them 5 ps above their budget.
+export RAST_INPUT_HOLD_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RAST_FLOW)/scripts/top_pre_cts.tcl
 export POST_CTS_TCL = $(RAST_FLOW)/scripts/top_post_cts.tcl
