@@ -388,6 +388,25 @@ outside. The known critical paths are the column add-saturate loop, the feeder
 bus from the SRAM to the tile input register, the fan-out of threshold and
 stage offset to 512 columns, and the table read with the edge setup.
 
+Hold at a port is budgeted at 0 from the mean clock arrival at both levels,
+and sign-off holds that budget. The flows hold every input a margin above it
+(``RAST_INPUT_HOLD_MARGIN``), because each level alone sees its neighbour's
+registers only through that budget:
+
+- Tile inputs, 20 ps. In flat timing at FF (the scan modes run on r09's
+  database), hold at the registers behind a tile input read up to 18.6 ps
+  below the tile alone (tile 7's ``feed_data``), because the top's registers
+  that launch into a tile are clocked earlier than the tile's mean arrival.
+  The registers that miss in flat timing, behind tile 6's ``feed_end``,
+  ``rst_n`` and ``cfg_offset[8]``, read 6.1 to 8.4 ps below.
+- Top inputs, 5 ps. The flat mean arrival also takes in the tiles' flops, and
+  at FF it lies 2.9 ps before the top's own, so the top's inputs read 2.9 ps
+  lower in flat timing (``scan_in[65]``, -3.6 ps against -0.7 ps).
+
+The tile inputs' margin is held in the tile and not at the top, because the
+top's sign-off reads the tile through its views, which put hold at tile 6's
+inputs about 15 ps above flat timing.
+
 Test
 ----
 

@@ -56,9 +56,9 @@ export PLACE_DENSITY = 0.68
 # Port budgets follow the built tree, so the constraints are read again after
 # the tree, ahead of timing repair.
 export HOLD_SLACK_MARGIN = 15
-# Flat timing read hold behind a tile input up to 8.4 ps below the tile alone
-# at FF (r09), so the flow holds the inputs 10 ps above their budget.
-export RAST_INPUT_HOLD_MARGIN = 10
+# Flat timing read hold behind a tile input up to 18.6 ps below the tile alone
+# at FF (r09), so the flow holds the inputs 20 ps above their budget.
+export RAST_INPUT_HOLD_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RAST_FLOW)/scripts/post_cts.tcl
 
