@@ -140,3 +140,14 @@ a run reaches those stages. Records of the runs follow the table.
      -
      - tile 63,958, top 42,432 placed (without taps)
      -
+   * - `scan modes <scan_modes.rst>`__
+     - tile, top
+     - as r09
+     - sign-off timing and flat timing on r09's databases, functional constraints changed
+     - tile -53.8 signed off; top -30.6 signed off (48 endpoints); flat func -47.9 (was -55.4)
+     - top -0.57 signed off (was -1.06)
+     - tile -0.2 ps, top -0.2 ps in func and -0.7 ps in shift (FF); flat -2.1 ps in func, -3.6 ps in shift
+     -
+     -
+     -
+     -

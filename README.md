@@ -63,10 +63,10 @@ are from placement and the tree stage, not yet routed.
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
 | placed setup at SS, ideal clocks | within about 5% of the period | tile -17.5 ps, top +8.7 ps | r10 |
 | setup slack at SS, tile | met | -53.8 ps (275 endpoints, TNS -3.95 ns), missed | r09 sign-off (r08's database) |
-| setup slack at SS, top | met | -30.6 ps (111 endpoints, TNS -1.06 ns), output -16.7 ps, missed | r09 sign-off (estimate) |
+| setup slack at SS, top | met | -30.6 ps (48 endpoints, TNS -0.57 ns), missed | r09's database, [scan modes](runs/scan_modes.rst) (estimate) |
 | hold slack, tile | met | -0.2 ps at FF on one endpoint, missed | r09 sign-off |
-| hold slack, top | met | -0.7 ps at FF on two scan inputs, missed | r09 sign-off (estimate) |
-| flat timing across both levels | met | func SS setup -55.4 ps (scan inputs into the tiles' chains), FF hold -3.6 ps; shift met at SS, hold -3.6 ps at FF | r09, `make check-flat-timing` |
+| hold slack, top | met | -0.2 ps at FF into an SRAM address; in shift also -0.7 ps on `scan_in[65]`; missed | r09's database, [scan modes](runs/scan_modes.rst) (estimate) |
+| flat timing across both levels | met | func SS setup -47.9 ps (inside the tiles), FF hold -2.1 ps (tile 6's inputs); shift met at SS, hold -3.6 ps at FF | r09's databases, [scan modes](runs/scan_modes.rst), `make check-flat-timing` |
 | slew at the register and gate pins | 0.32 ns | tile 0.404 ns on 152 scan enable pins; top 0.466 ns on 74 pins, missed | r09 sign-off |
 | scan enable slew at placement | | tile 144.6 ps, top 136.3 ps (302.4 and 208.1 ps before) | r10 |
 | port register skew | 44.4 ps | tile 50.7 ps, top 63.8 ps, missed | r09 sign-off |
@@ -88,7 +88,8 @@ are from placement and the tree stage, not yet routed.
 
 The project needs these tools on the machine: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with OpenROAD and Yosys (`FLOW_HOME`), the ASAP7
-platform, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+platform, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout and
+Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
@@ -97,7 +98,7 @@ platform, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make tile`, `make top` | each level through detailed placement, with the floorplan check and a layout picture |
 | `make flow-tile-clock-report`, `make flow-top-clock-report` | insertion delay and skew at each level's registers (and the tiles' flops at the top) on the tree's database |
 | `make signoff` | both levels from a clean build to GDS, `signoff run` at each level, and the project's own checks; takes hours |
-| `make checks` | the project's own checks: scan shift through every chain at both levels, a four-state reset run, the two latencies, flat timing across both levels, the Vt mix, and the final floorplan |
+| `make checks` | the project's own checks: scan shift through every chain at both levels, the proof that every scan enable register follows `scan_en`, a four-state reset run, the two latencies, flat timing across both levels, the Vt mix, and the final floorplan |
 | `python3 tests/tile/run_tile.py --seed 1`, `make -C tests/top bench smoke`, `make -C tests/fe bench` | unit benches of the tile, the back end (with the smoke test of the whole top) and the front end |
 
 Build outputs go to `build/`, which may be a link to a scratch disk.
@@ -123,11 +124,14 @@ from the right edge's area carry into `first`, has 847 ps of logic, and its
 launch and capture clocks part at the root, so the derate costs about 30 ps
 there: it needs a register in the RTL or a shared trunk. The top's registers
 at the foot of the spine (row join, status flags) are clocked about 64 ps after
-the mean. In flat timing the top's functional budget for the scan inputs is
-timed against the tiles' chains (-55.4 ps at SS), and at FF hold misses by
-up to 3.6 ps on a scan input into the parser (as sign-off found), three tile
-inputs of tile 6 from the top (up to 2.1 ps) and one SRAM address pin
-(0.2 ps).
+the mean. Functional timing now holds every scan enable register at 0 and leaves
+the scan ports' paths out, so flat timing no longer times the scan inputs
+against the tiles' chains (-55.4 ps at SS before). At FF flat hold still
+misses on three inputs of tile 6 from the top (up to 2.1 ps), which the top's
+sign-off reads about 15 ps higher through the tile's views, on one SRAM
+address pin (0.2 ps), and in shift on `scan_in[65]` (3.6 ps). Both flows now
+hold their inputs above the hold budget, 20 ps in the tile and 5 ps at the
+top, which no build has used yet.
 
 `make signoff` took 4 h 6 min on 10 flow threads with the tile's stages
 already built (r09): the top to GDS in about 1 h 35 min, the project's checks
