@@ -144,7 +144,11 @@ Other checks
 - ``make check-scan-enable``: proof passes (about 70 s), and fails on the copy
   with the gated register.
 - ``make check-scan-tile``: 8 of 8 chains, both seeds, with the new
-  assertion.
+  assertion. ``make check-scan-top`` did not run: Verilator was killed
+  (signal 9) after 20 minutes of building the top with its tiles, while the
+  machine's memory was taken by other work, and it was not tried again.
+- In the flat netlist the top's constraints find all eight tiles' scan enable
+  registers, and a tile flop's SE pin reads constant 0.
 - ``make check-xstate`` and ``make -C tests/top bench``: pass.
 - The flat summary fails as unparsed when a session log lacks its input hold
   lines.
