@@ -150,6 +150,9 @@ Other checks
 - In the flat netlist the top's constraints find all eight tiles' scan enable
   registers, and a tile flop's SE pin reads constant 0.
 - ``make check-xstate`` and ``make -C tests/top bench``: pass.
+- ``signoff run --early`` passes sdc, constrained and exceptions on the
+  tile's global placement (r08) and on the top's synthesized netlist with the
+  tile's views (r09). CI's black-box form of the top's was not run.
 - The flat summary fails as unparsed when a session log lacks its input hold
   lines.
 
