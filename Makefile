@@ -6,6 +6,7 @@ all: test
 include flow/flow.mk
 include checks/sim.mk
 include checks/phys.mk
+include checks/formal.mk
 
 CI_TILE = $(FLOW_WORK)/ci/results/asap7/rast_tile/base
 CI_TOP_WORK = $(FLOW_WORK)/ci-top
@@ -78,7 +79,7 @@ signoff-checks: flow-top-final
 	$(MAKE) --no-print-directory -k -j 3 checks; status=$$?; \
 	  echo "stage checks end $$(date '+%F %T')"; exit $$status
 
-checks: check-scan-tile check-scan-top check-xstate check-latency check-multiplier check-flat-timing check-vt-mix check-floorplan-final
+checks: check-scan-tile check-scan-top check-scan-enable check-xstate check-latency check-multiplier check-flat-timing check-vt-mix check-floorplan-final
 
 # VT MIX NOTES
 # Written from the Vt recovery stage's reports of both levels. VT_RUN names

@@ -28,6 +28,24 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # so that the scan shift paths are timed at speed and get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+
+  # Each scan enable register takes scan_en on every edge of its clock, with no
+  # reset or enable (make check-scan-enable proves it), so it holds 0 from its
+  # first edge on. The registers have only an inverted output, held at 1.
+  set_case_analysis 1 [get_pins {scan_en_core_q$_DFF_P_/QN scan_en_fab_q$_DFF_P_/QN}]
+
+  # Sign-off reads the tile's views, which hide its own scan enable register.
+  # Flat timing links the tile's netlist instead.
+  set tile_scan_enables [get_pins -quiet {u_tile_*/scan_en_q$_DFF_P_/QN}]
+  if {[llength $tile_scan_enables] > 0} {
+    # Each tile's register holds 0 in the same way.
+    set_case_analysis 1 $tile_scan_enables
+  }
+
+  # With SE low every scan flop takes D. The scan flop's Liberty keeps one SI
+  # check without a condition, which OpenSTA times whatever SE is, so the SI
+  # checks are disabled here.
+  set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 }
 
 # DRIVERS AND LOADS
@@ -52,17 +70,25 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival fab_clk]
 
+# The flow holds every input RAST_INPUT_HOLD_MARGIN ps above its hold budget,
+# because flat timing, whose mean arrival takes in the tiles' flops, reads the
+# inputs' hold lower than the top alone.
+set input_hold 0
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set input_hold [expr {-$::env(RAST_INPUT_HOLD_MARGIN)}]
+}
+
 # INGRESS, FAB_CLK
 set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
 set_input_delay {*}$fabric -max 1000 $ingress_inputs
-set_input_delay {*}$fabric -min 0 $ingress_inputs
+set_input_delay {*}$fabric -min $input_hold $ingress_inputs
 set_output_delay {*}$fabric -max 1000 [get_ports s_axis_tready]
 set_output_delay {*}$fabric -min 0 [get_ports s_axis_tready]
 
 # ROW OUTPUT, CLK
 set row_outputs [get_ports {row_data[*] row_valid row_last}]
 set_input_delay {*}$core -max 360 [get_ports row_ready]
-set_input_delay {*}$core -min 0 [get_ports row_ready]
+set_input_delay {*}$core -min $input_hold [get_ports row_ready]
 set_output_delay {*}$core -max 360 $row_outputs
 set_output_delay {*}$core -min 0 $row_outputs
 
@@ -80,7 +106,7 @@ for {set chain 0} {$chain < 72} {incr chain} {
   lappend core_test_outputs [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core -max [expr {0.2 * $clk_period}] $core_test_inputs
-set_input_delay {*}$core -min 0 $core_test_inputs
+set_input_delay {*}$core -min $input_hold $core_test_inputs
 set_output_delay {*}$core -max [expr {0.2 * $clk_period}] $core_test_outputs
 set_output_delay {*}$core -min 0 $core_test_outputs
 
@@ -92,7 +118,7 @@ set_output_delay {*}$core -min 0 $core_test_outputs
 # these paths do not exist.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$fabric -max [expr {0.2 * $fabric_period}] -add_delay [get_ports scan_en]
-  set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min $input_hold -add_delay [get_ports scan_en]
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
   set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
@@ -100,9 +126,20 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 set fabric_test_inputs [get_ports {scan_in[72] scan_in[73]}]
 set fabric_test_outputs [get_ports {scan_out[72] scan_out[73]}]
 set_input_delay {*}$fabric -max [expr {0.2 * $fabric_period}] $fabric_test_inputs
-set_input_delay {*}$fabric -min 0 $fabric_test_inputs
+set_input_delay {*}$fabric -min $input_hold $fabric_test_inputs
 set_output_delay {*}$fabric -max [expr {0.2 * $fabric_period}] $fabric_test_outputs
 set_output_delay {*}$fabric -min 0 $fabric_test_outputs
+
+# Functional sign-off leaves out two kinds of scan path. The flow keeps their
+# budgets.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # scan_out shows the last flop of each chain and is read only in shift.
+  set_false_path -to [get_ports scan_out*]
+
+  # The tile's views check scan_in at its pins in every mode, while inside the
+  # tile scan_en_q deselects every SI pin.
+  set_false_path -through [get_pins {u_tile_*/scan_in[*]}]
+}
 
 # ASYNCHRONOUS RESETS
 set_input_delay 0 -clock clk [get_ports rst_n]
