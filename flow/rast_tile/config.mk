@@ -60,6 +60,9 @@ export PLACE_DENSITY = 0.68
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RAST_FLOW)/scripts/post_cts.tcl
+# Clock gates whose registers capture failing paths get delay buffers, within
+# the slack of the paths that leave them (gate_skew.tcl).
+export RAST_GATE_SKEW ?= 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(RAST_FLOW)/scripts/tile_global_route.tcl

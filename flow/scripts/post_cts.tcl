@@ -8,6 +8,15 @@ set ::clock_tree_built 1
 source $::env(RAST_SDC_FILE)
 estimate_parasitics -placement
 
+# USEFUL SKEW
+# Delay buffers ahead of chosen clock gates move the gates' registers later.
+# The port budgets count from the mean arrival, so they are read again.
+if {[info exists ::env(RAST_GATE_SKEW)] && $::env(RAST_GATE_SKEW)} {
+  source [file join [file dirname [info script]] gate_skew.tcl]
+  source $::env(RAST_SDC_FILE)
+  estimate_parasitics -placement
+}
+
 # REPAIR
 # A first pass through routing may leave hold to sign-off (RAST_SETUP_ONLY=1),
 # so that a tree that still needs work does not stop the run.
