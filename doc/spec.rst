@@ -366,7 +366,11 @@ on entry to the tile, since it reaches thousands of flops.
 
 Each tile builds its own clock tree. After the tree is built, the scan chains
 are stitched again leaf by leaf, so that neighbours on a chain share a clock
-leaf and their shift paths need little hold repair. At the top, the tree is
+leaf and their shift paths need little hold repair. A clock gate whose
+registers capture failing paths from other gates' registers is then delayed
+by buffers ahead of its clock pin, in 20 ps steps up to 60 ps, as far as the
+setup slack of the paths that leave its registers and the hold slack at each
+of its endpoints allow. At the top, the tree is
 built for the registers and clock gates alone, with the clock gates clustered
 at most eight within 50 um, and the macros are taken off it. Each tile is then
 fed from its own root buffer at the clock port through a chain of inverters

@@ -151,3 +151,14 @@ a run reaches those stages. Records of the runs follow the table.
      -
      -
      -
+   * - `tile gate skew <tile_gate_skew.rst>`__
+     - tile
+     - as r09
+     - tree stage and global routing from the s4 placement
+     - -64.6 without, -53.9 with delays at 15 clock gates (tree stage)
+     - -13.3 without, -1.25 with (tree stage)
+     - 2,041 without, 2,441 with (tree stage)
+     -
+     -
+     -
+     -

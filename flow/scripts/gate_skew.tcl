@@ -224,8 +224,8 @@ puts [format "gate skew: %d groups, %d setup and %d hold endpoints within %.0f p
   [dict size $skew_group_pins] [dict size $skew_setup] [dict size $skew_hold] $skew_window]
 
 # PLANNED DELAYS
-# Gates are visited
-# in turn until none changes, so that one gate's delay can free another's.
+# Gates are visited in turn until none changes, so that one gate's delay can
+# free room on another.
 set skew_delays {}
 set skew_gates {}
 dict for {name to} $skew_end_group {
