@@ -1,16 +1,10 @@
 # USEFUL SKEW AT THE CLOCK GATES
-# Each clock gate's registers form a group, and a gate can be delayed by
-# buffers ahead of its CLK pin, which moves all its registers and its own ENA
-# check later. Paths inside a group, ungated registers and ports do not move.
-# A gate whose registers capture failing setup paths from other groups gets
-# the delay, in whole steps up to a limit, that gives the best lesser of the
-# two slacks below. A delay that brings more endpoints under the hold margin
-# than it helps failing ones is not taken. The two slacks are:
-#   - the worst incoming setup slack, where each endpoint gains only as much
-#     of the delay as its hold slack above the margin allows, because hold
-#     repair puts the rest back at that endpoint,
-#   - the worst setup slack of the paths that leave the group.
-# Scan shift paths (SI, SE) are left to hold repair.
+# Buffers ahead of a clock gate's CLK pin move its registers and its ENA check
+# later together. A gate whose registers capture failing paths from other
+# groups takes the delay that best balances its incoming and outgoing setup
+# slack, unless that puts more endpoints under the hold margin than it helps.
+# Ungated registers, ports and scan shift pins (SI, SE) are left alone.
+
 # ORFS sources hooks inside a procedure, and the procedures below share these.
 global skew_master skew_window skew_hold_margin skew_step skew_limit skew_group_of
 global skew_end_group skew_setup skew_hold skew_delays skew_chains
