@@ -155,10 +155,10 @@ a run reaches those stages. Records of the runs follow the table.
      - tile
      - as r09
      - tree stage and global routing from the s4 placement
-     - -64.6 without, -53.9 with delays at 15 clock gates (tree stage)
-     - -13.3 without, -1.25 with (tree stage)
-     - 2,041 without, 2,441 with (tree stage)
-     -
+     - -64.6 without, -53.9 with delays at 15 clock gates (tree stage); -63.6 without, -47.5 with (global routing)
+     - -13.3 without, -1.25 with (tree stage); -8.9 without, -2.28 with (global routing)
+     - 2,041 without, 2,441 with (tree stage); 339 without, 353 with (global routing)
+     - 0 with the step (global routing)
      -
      -
      -

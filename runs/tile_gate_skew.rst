@@ -246,15 +246,47 @@ step leaves it.
 Global routing
 --------------
 
-The committed flow's global routing from r10's tree stage ended at -63.6 ps
-(TNS -8.9 ns, 339 hold buffers). Global routing of the tree stage with the
-step was started with 3 threads and had not finished when this record was
-written.
+Global routing (``do-5_1_grt``, 3 threads) went on from each tree stage. The
+run without the step is r10's, from the same tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing
+     - without the step (r10)
+     - with the step
+   * - setup endpoints before repair
+     - 1,502 (-99.1 ps, TNS -39.9 ns)
+     - 1,205 (-67.9 ps, TNS -22.4 ns)
+   * - setup after repair, SS
+     - -63.6 ps
+     - -47.5 ps
+   * - setup TNS
+     - -8.9 ns
+     - -2.28 ns
+   * - endpoints still failing
+     - 640
+     - 213
+   * - hold buffers
+     - 339
+     - 353
+   * - overflow
+     - not in its log
+     - 0
+   * - run time of the stage
+     - 48.2 min (6 threads)
+     - 41.4 min (3 threads)
+
+The worst endpoint after global routing is ``u_prep.left_reciprocal3[15]``,
+from ``left_slope_reg`` behind ``u_prep.u_gate_table``. A delay of its capture
+gate ``u_prep.u_gate3`` did not pass the rule's hold terms, so the step leaves
+that class.
 
 Not run
 -------
 
-Nothing here went through detailed routing or sign-off. The FF hold slack of
+Nothing here went through detailed routing or sign-off, and the step was
+judged on one placement only. The FF hold slack of
 the delayed groups at sign-off, the port skew check, and the clock slew on the
 new gate nets are unchecked. The step adds about 10 minutes of timing queries
 to the tree stage.
