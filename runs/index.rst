@@ -140,6 +140,17 @@ a run reaches those stages. Records of the runs follow the table.
      -
      - tile 63,958, top 42,432 placed (without taps)
      -
+   * - `r11 <r11_routed_closure_steps.rst>`__
+     - tile, top
+     - as r09
+     - r10's steps routed at both levels; sign-off (the top's without bench, coverage and mutants) and own checks
+     - tile -45.5 signed off; top +21.6 placed, +0.1 at global route, -31.9 signed off
+     - tile -4.39, top -0.06 signed off
+     - tile -0.7 ps, top +0.2 ps at FF signed off
+     - none
+     - tile 0 after routing, sign-off DRC and LVS pass; top 13,231 to 0, LVS passes, DRC not finished at the record
+     - tile 71,675 placed with fill and taps; top 51,492 placed
+     - dies as r07 (frozen)
    * - `multiplier rows <multiplier_pairing.rst>`__
      - top
      - as r09
@@ -169,6 +180,9 @@ a run reaches those stages. Records of the runs follow the table.
      - tile -53.8 signed off; top -30.6 signed off (48 endpoints); flat func -47.9 (was -55.4)
      - top -0.57 signed off (was -1.06)
      - tile -0.2 ps, top -0.2 ps in func and -0.7 ps in shift (FF); flat -2.1 ps in func, -3.6 ps in shift
+     -
+     -
+     -
      -
    * - `tile gate skew <tile_gate_skew.rst>`__
      - tile

@@ -13,13 +13,14 @@ transfer.
 ![rast_top after routing: two columns of four tiles, shown as their abstracts, with the SRAMs, the front end and the row join routed in the spine](doc/images/rast_top_routed.png)
 
 The picture is the flow's own final routing image (OpenROAD-flow-scripts'
-final report) of run r09, copied as it was written.
+final report) of run r11, copied as it was written.
 
-The design is not signed off. Its RTL is frozen (below), and `make signoff`
-has taken both levels to GDS and through a full `signoff run` each and the
-project's own checks (r09). Neither level passes: timing, slew, port skew and
-size are still open, as the table and `signoff/pending` show. Flow steps made
-after r09 (r10) are judged at placement and at the tree so far.
+The design is not signed off. Its RTL is frozen (below). r11 took both levels
+to GDS with the flow's closure steps and through `signoff run` and the
+project's own checks, started by hand so that the top overlapped the tile,
+which is not yet a clean `make signoff`. Neither level passes: setup (tile
+-45.5 ps, top -31.9 ps), port register skew, the top's clock slew and static
+drop are open, as the table and `signoff/pending` show.
 
 ## RTL freeze
 
@@ -46,45 +47,45 @@ utilization of the tile gives (tile r07 to r09, top r09):
 ## Targets and results
 
 Figures come from the runs in [runs/index.rst](runs/index.rst), named in each
-row. Cycle counts come from simulation of the RTL. Sign-off figures (r09) are
-from `signoff run` on the routed, extracted levels; r09's tile is r08's
-database, and the top's figures rest on the tile's timing views and the SRAM's
-typical-only model, so its timing, power and drop are estimates. r10 figures
-are from placement and the tree stage, not yet routed.
+row. Cycle counts come from simulation of the RTL. Sign-off figures (r11) are
+from `signoff run` on the routed, extracted levels (the tile in full, the top
+without its bench, coverage and mutants, whose RTL is r09's). The top's
+figures rest on the tile's timing views and the SRAM's typical-only model, so
+its timing, power and drop are estimates.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | frame time, full table (`FIGURE frame_cycles`) | 28,800 cycles | 28,800 | r04, `+test=workload`, again in r09's sign-off |
 | frame packet to last row (`FIGURE frame_total_cycles`) | 35,156 cycles | 28,845 | r04, again in r09's sign-off |
-| bin read to tile input register | 5 cycles | 3 | `make check-latency`, r09 |
-| last entry of a row to `row_valid` | 9 cycles | 9, at every row | `make check-latency`, r09 |
+| bin read to tile input register | 5 cycles | 3 | `make check-latency`, r11 |
+| last entry of a row to `row_valid` | 9 cycles | 9, at every row | `make check-latency`, r11 |
 | line and branch coverage | 90% | top 99.2% lines, 98.5% branches; tile alone passes | `make bench`, r09 sign-off |
 | tile cells at `AET_DEPTH` 16 | corrected plan about 61,000; size check at most 78,000 (1.5 times 52,000) | 60,985, met | r07 to r09 |
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
-| placed setup at SS, ideal clocks | within about 5% of the period | tile -17.5 ps, top +8.7 ps | r10 |
-| setup slack at SS, tile | met | -53.8 ps (275 endpoints, TNS -3.95 ns), missed | r09 sign-off (r08's database) |
-| setup slack at SS, top | met | -30.6 ps (48 endpoints, TNS -0.57 ns), missed | r09's database, [scan modes](runs/scan_modes.rst) (estimate) |
-| hold slack, tile | met | -0.2 ps at FF on one endpoint, missed | r09 sign-off |
-| hold slack, top | met | -0.2 ps at FF into an SRAM address; in shift also -0.7 ps on `scan_in[65]`; missed | r09's database, [scan modes](runs/scan_modes.rst) (estimate) |
-| flat timing across both levels | met | func SS setup -47.9 ps (inside the tiles), FF hold -2.1 ps (tile 6's inputs); shift met at SS, hold -3.6 ps at FF | r09's databases, [scan modes](runs/scan_modes.rst), `make check-flat-timing` |
-| slew at the register and gate pins | 0.32 ns | tile 0.404 ns on 152 scan enable pins; top 0.466 ns on 74 pins, missed | r09 sign-off |
+| placed setup at SS, ideal clocks | within about 5% of the period | tile -17.5 ps (r10), top +21.6 ps (r11) | r10, r11 |
+| setup slack at SS, tile | met | -45.5 ps (240 endpoints, TNS -4.39 ns), missed | r11 sign-off |
+| setup slack at SS, top | met | -31.9 ps (4 endpoints into one SRAM's write data, TNS -0.06 ns), missed | r11 sign-off (estimate) |
+| hold slack, tile | met | -0.7 ps at FF on two inputs, missed | r11 sign-off |
+| hold slack, top | met | +0.2 ps at FF, met | r11 sign-off (estimate) |
+| flat timing across both levels | met | func SS setup -45.5 ps (inside the tiles); FF hold -14.6 ps in func and shift (the top's configuration registers into tile 6's inputs, which the top's sign-off reads at +0.2 ps through the views); shift SS met | r11 with the scan modes' constraints, `make check-flat-timing` |
+| slew at the register and gate pins | 0.32 ns | tile met; top 0.384 ns on 2 pins (r09: 74), missed | r11 sign-off |
 | scan enable slew at placement | | tile 144.6 ps, top 136.3 ps (302.4 and 208.1 ps before) | r10 |
-| port register skew | 44.4 ps | tile 50.7 ps, top 63.8 ps, missed | r09 sign-off |
-| clock slew at TT | 60 ps | tile met; top 99.6 ps on 19 pins, missed | r09 sign-off |
+| port register skew | 44.4 ps | tile 45.3 ps, top 76.8 ps, missed | r11 sign-off |
+| clock slew at TT | 60 ps | tile met; top 70.3 ps on 29 pins, missed | r11 sign-off |
 | scan chains | about 1,000 flops each | top 942 and 943 (core), 525 and 526 (fabric); tile 1,063 and 1,064, over | r09 |
-| scan shift through every chain | every chain | tile 8 of 8, top 74 of 74 (tiles linked), on the routed netlists | r09, `make check-scan-tile`, `check-scan-top` |
-| tile starting utilization | 58% | 57.9% at the floorplan | r09, `make check-floorplan-final` |
+| scan shift through every chain | every chain | tile 8 of 8, top 74 of 74 (tiles linked), on the routed netlists | r11, `make check-scan-tile`, `check-scan-top` |
+| tile starting utilization | 58% | 57.9% at the floorplan, in the frozen outline | r11, `make check-floorplan-final` |
 | channels between tiles | at most 12 um | 2.19 um | r07 to r09 |
-| reserved M7 | one third, bands of at most about 8 um | 0.333, no signal wire in the bands | r09, `make check-floorplan-final` |
-| global routing overflow | none | none at either level | r09 |
-| detailed routing | no violations | none at either level (top: 14,581 to 0 in 7 iterations) | r09 |
-| DRC and LVS | no class beyond a stock block's | both pass at both levels (the top's deck on 344 of its 1,716 windows) | r09 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20 (r09); tile's own draw 26 of 30 and 15 of 20 | `make bench`, [tile mutants](runs/tile_mutants.rst) |
+| reserved M7 | one third, bands of at most about 8 um | 0.333, no signal wire in the bands | r11, `make check-floorplan-final` |
+| global routing overflow | none | none at either level | r11 |
+| detailed routing | no violations | none at either level (top: 13,231 to 0) | r11 |
+| DRC and LVS | no class beyond a stock block's | tile: both pass (r11); top: LVS passes (r11), DRC passed in r09 on 344 of 1,716 windows and was still running on r11's GDS | r11 and r09 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r11 sign-off); top 26 of 30 and 18 of 20 (r09) | `make bench`, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
-| SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.4% and 58.9% of 71,444 cells, top's own 4.8% and 66.9% of 50,596 (by area 13.4% and 44.1%, 4.0% and 42.4%); met | r09, `make check-vt-mix` |
+| SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
 | the same after Vt recovery | per level | tile 12.9% and 66.2%, top's own 1.7% and 75.5%; met | [Vt recovery on r09](runs/vt_recovery_r09.rst) |
 | leakage after Vt recovery, without losing slack | | tile -13.6% at SS (1181.6 to 1021.4 uW), top's own -20.9% (603.0 to 477.1 uW, estimate); no mode's worst slack lower | [Vt recovery on r09](runs/vt_recovery_r09.rst), [doc/vt_mix.rst](doc/vt_mix.rst) |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.46%, top 1.19% (estimate); met | r09 sign-off |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.50%; top 2.97% on VSS (estimate), missed | r11 sign-off |
 
 ## Using it
 
@@ -118,34 +119,35 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 
 ## Open items
 
-Misses that stand are listed in `signoff/pending`, each with its figure:
-both levels' sizes, setup and hold, slew at the pins, port register skew, the
-top's clock slew, the tile's scan chains of 1,064 flops, and reloads during
-replay. The `rtl` check pairs no netlist register with two bits of the top
-multiplier's row register, which the netlist holds correctly (a fault of the
-command, [multiplier rows](runs/multiplier_pairing.rst)), and
-`make check-multiplier` compares those registers with the RTL instead, and the top's timing view, which is up to 9.8 ps off its netlist on port to
-register paths (`make views`).
+Misses that stand are listed in `signoff/pending`, each with its figure and
+run: setup at both levels, the tile's input hold, slew on two pins of the top,
+port register skew at both levels, the top's clock slew and its static drop on
+VSS, the tile's scan chains of 1,064 flops, flat timing, the top's timing view
+against its netlist, and reloads during replay. In r11 the `rtl` check pairs
+every register, including the two multiplier row bits that r09's run left
+unpaired ([multiplier rows](runs/multiplier_pairing.rst)); `make
+check-multiplier` still compares that data path with the RTL.
 
-r10's steps (scan enable trees with capped leaves, setup repair before the
-tree) are committed but not yet routed. The tile's worst path after its tree,
-from the right edge's area carry into `first`, has 847 ps of logic, and its
-launch and capture clocks part at the root, so the derate costs about 30 ps
-there: it needs a register in the RTL or a shared trunk. The top's registers
-at the foot of the spine (row join, status flags) are clocked about 64 ps after
-the mean. Functional timing now holds every scan enable register at 0 and leaves
-the scan ports' paths out, so flat timing no longer times the scan inputs
-against the tiles' chains (-55.4 ps at SS before). At FF flat hold still
-misses on three inputs of tile 6 from the top (up to 2.1 ps), which the top's
-sign-off reads about 15 ps higher through the tile's views, on one SRAM
-address pin (0.2 ps), and in shift on `scan_in[65]` (3.6 ps). Both flows now
-hold their inputs above the hold budget, 20 ps in the tile and 5 ps at the
-top, which no build has used yet.
+r11 ([record](runs/r11_routed_closure_steps.rst)) routed r10's steps. The
+tile's setup misses fall in a few classes: the feed register's `partial` bit
+into the staging payload and prep, the columns' edge states into `code_q`
+(launched 93 ps after capture, on another clock gate's branch), the table
+into the right edge, and the edge's end areas. A useful-skew step at the
+tile's clock gates ([gate skew](runs/tile_gate_skew.rst)) took global route
+from -63.6 to -47.5 ps on r10's placement and is in the flow, not yet routed.
+So are both flows' input hold margins and the Vt recovery stage. The top's
+status flags at the foot of the spine are clocked 77 ps after the mean, and
+moving their clock cells within the built tree did not converge (r11 record).
+The top's placement overlapped the tile's routing against r09's tile abstract,
+so its layout holds another tile LEF than the delivered one, and `macros`
+fails on the obstruction rectangles.
 
 `make signoff` took 4 h 6 min on 10 flow threads with the tile's stages
-already built (r09): the top to GDS in about 1 h 35 min, the project's checks
-in about 70 minutes (eight flat timing sessions of about 15 minutes, two at a
-time), and the top's sign-off in 2 h 27 min beside them, most of it in DRC.
+already built (r09). r11's stages give a clean build of about 3 hours for the
+tile (its tree and global route mostly repair, 22 and 38 minutes), 1 h 32 min
+for the top after the tile's views, and the top's sign-off after that (28
+minutes without DRC on 6 cores; DRC took 2 h 16 min on 4 cores in r09); the
+budget is 6 hours.
 
 The coverage bar is judged by the sign-off command's own coverage check, which
 `make bench` runs. Flat timing (`make check-flat-timing`) runs in OpenSTA's
