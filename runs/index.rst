@@ -148,7 +148,7 @@ a run reaches those stages. Records of the runs follow the table.
      - tile -4.39, top -0.06 signed off
      - tile -0.7 ps, top +0.2 ps at FF signed off
      - none
-     - tile 0 after routing, sign-off DRC and LVS pass; top 13,231 to 0, LVS passes, DRC not finished at the record
+     - tile 0 after routing, sign-off DRC and LVS pass; top 13,231 to 0, DRC and LVS pass
      - tile 71,675 placed with fill and taps; top 51,492 placed
      - dies as r07 (frozen)
    * - `multiplier rows <multiplier_pairing.rst>`__

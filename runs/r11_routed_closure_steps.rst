@@ -51,7 +51,7 @@ top detailed route (second)        23:49           69 min    10
 top fill, final report, GDS        00:58           5 min     10
 tile sign-off                      22:59           80 min    4
 top sign-off, without drc          01:03           28 min    6
-top drc                            01:03           running   4
+top drc                            01:03           115 min   4
 project checks                     01:03           44 min    2 to 4
 flat timing, scan modes' SDC       01:35           45 min    3
 =================================  ==============  ========  =======
@@ -216,10 +216,8 @@ the tile feeds are, is the next attempt.
 What was not run
 ----------------
 
-- The top's ``drc`` ran in a run of its own and had not finished when this
-  record was written (111 of the die's windows in its first hour, on 4 cores
-  beside the other runs); r09's top passed it, and the tile passes in r11. The
-  top's
+- The top's ``drc`` ran in a run of its own and passed (344 of the die's
+  1,716 windows, 115 minutes on 4 cores beside the other runs). The top's
   ``mutants``, ``bench`` and ``coverage`` were not run on r11; its RTL and
   bench are r09's.
 - The top's sign-off was judged against the tile's r11 run, which is open, so

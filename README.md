@@ -79,7 +79,7 @@ its timing, power and drop are estimates.
 | reserved M7 | one third, bands of at most about 8 um | 0.333, no signal wire in the bands | r11, `make check-floorplan-final` |
 | global routing overflow | none | none at either level | r11 |
 | detailed routing | no violations | none at either level (top: 13,231 to 0) | r11 |
-| DRC and LVS | no class beyond a stock block's | tile: both pass (r11); top: LVS passes (r11), DRC passed in r09 on 344 of 1,716 windows and was still running on r11's GDS | r11 and r09 sign-off |
+| DRC and LVS | no class beyond a stock block's | both pass at both levels (the top's deck on 344 of its 1,716 windows) | r11 sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r11 sign-off); top 26 of 30 and 18 of 20 (r09) | `make bench`, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
@@ -146,7 +146,7 @@ fails on the obstruction rectangles.
 already built (r09). r11's stages give a clean build of about 3 hours for the
 tile (its tree and global route mostly repair, 22 and 38 minutes), 1 h 32 min
 for the top after the tile's views, and the top's sign-off after that (28
-minutes without DRC on 6 cores; DRC took 2 h 16 min on 4 cores in r09); the
+minutes without DRC on 6 cores, and DRC in 1 h 55 min on 4 cores beside it); the
 budget is 6 hours.
 
 The coverage bar is judged by the sign-off command's own coverage check, which
