@@ -24,6 +24,8 @@ module rast_tile_prep (
   logic [12:0] fraction_b;
   logic [19:0] left_a;
   logic [19:0] right_a;
+  logic [19:0] left_a_full;
+  logic [19:0] right_a_full;
   logic [19:0] left_b;
   logic [19:0] right_b;
   logic [20:0] left_span;
@@ -45,8 +47,10 @@ module rast_tile_prep (
   assign start_row = in_word[126:116];
   assign fraction_a = {1'b0, in_word[115:104]};
   assign fraction_b = in_word[103:91];
-  assign left_a = partial ? in_word[90:71] : in_word[104:85];
-  assign right_a = partial ? in_word[70:51] : in_word[84:65];
+  assign left_a = in_word[90:71];
+  assign right_a = in_word[70:51];
+  assign left_a_full = in_word[104:85];
+  assign right_a_full = in_word[84:65];
   assign left_b = in_word[50:31];
   assign right_b = in_word[30:11];
   assign left_span = {left_b[19], left_b} - {left_a[19], left_a};
@@ -76,12 +80,24 @@ module rast_tile_prep (
   assign aux = partial ? height : {2'b0, in_word[115:105]};
 
   // The stage offset is taken off both x here. Words reach the tile only
-  // after the frame start has latched the offset.
+  // after the frame start has latched the offset. The spans above are read
+  // only for partial words, so they take the partial fields directly. The x
+  // of both word kinds are formed side by side and chosen last, because the
+  // partial flag fans out to over a hundred loads and missed setup as the
+  // select ahead of these subtractions.
   logic [20:0] left_x;
   logic [20:0] right_x;
+  logic [20:0] left_x_partial;
+  logic [20:0] right_x_partial;
+  logic [20:0] left_x_full;
+  logic [20:0] right_x_full;
 
-  assign left_x = {left_a[19], left_a} - {{4{offset[16]}}, offset};
-  assign right_x = {right_a[19], right_a} - {{4{offset[16]}}, offset};
+  assign left_x_partial = {left_a[19], left_a} - {{4{offset[16]}}, offset};
+  assign right_x_partial = {right_a[19], right_a} - {{4{offset[16]}}, offset};
+  assign left_x_full = {left_a_full[19], left_a_full} - {{4{offset[16]}}, offset};
+  assign right_x_full = {right_a_full[19], right_a_full} - {{4{offset[16]}}, offset};
+  assign left_x = partial ? left_x_partial : left_x_full;
+  assign right_x = partial ? right_x_partial : right_x_full;
   assign payload = {in_end, start_row, partial, aux, left_x, right_x, left_slope, right_slope};
 
   // An end marker needs no reciprocal.
