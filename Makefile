@@ -52,26 +52,28 @@ top: flow-top-place flow-top-check flow-top-report flow-top-image
 
 # SIGN-OFF
 # Both levels from a clean build to GDS, the sign-off command at each level,
-# and the project's own checks. The tile's sign-off runs beside the top's
-# build, and the top's beside the checks. Every part runs even when another
-# fails, and the target fails if any did. Thread counts are pinned, so that a
-# run repeats exactly; the peak is the top's detailed routing (about 27 GB)
+# and the project's own checks. The tile's stages run alone on 14 threads,
+# its sign-off beside the top's stages (4 and 10), and the top's sign-off
+# beside the checks (10 and 3). Every part runs even when another fails, and
+# the target fails if any did. Thread counts are pinned, so that a run
+# repeats exactly; the peak is the top's detailed routing (about 27 GB)
 # beside the tile's sign-off.
-SIGNOFF_CORES ?= 4
+SIGNOFF_TILE_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 10
 SIGNOFF_RECORD ?= --record
 
 signoff:
-	$(MAKE) --no-print-directory -k -j 3 signoff-tile signoff-top signoff-checks
+	$(MAKE) --no-print-directory -k -j 3 TILE_CORES=14 TOP_CORES=10 signoff-tile signoff-top signoff-checks
 
 .PHONY: signoff-tile signoff-top signoff-checks
 signoff-tile: flow-tile-abstract
 	@echo "stage rast_tile signoff start $$(date '+%F %T')"
-	$(SIGNOFF) run signoff/rast_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_tile; status=$$?; \
+	$(SIGNOFF) run signoff/rast_tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_tile; status=$$?; \
 	  echo "stage rast_tile signoff end $$(date '+%F %T')"; exit $$status
 
 signoff-top: flow-top-final
 	@echo "stage rast_top signoff start $$(date '+%F %T')"
-	$(SIGNOFF) run signoff/rast_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_top; status=$$?; \
+	$(SIGNOFF) run signoff/rast_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_top; status=$$?; \
 	  echo "stage rast_top signoff end $$(date '+%F %T')"; exit $$status
 
 signoff-checks: flow-top-final

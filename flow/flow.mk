@@ -2,6 +2,8 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(abspath $(FLOW_DIR)/../build/flow)
 FLOW_CORES ?= 8
+TILE_CORES ?= $(FLOW_CORES)
+TOP_CORES ?= $(FLOW_CORES)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 is barred because it has no scan twin.
@@ -10,9 +12,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # ORFS runs one target at a time, since a parallel make from above would start
 # a stage before its inputs exist.
 ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-ORFS_TILE = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/rast_tile/config.mk
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/rast_top/config.mk
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_TILE = $(ORFS) NUM_CORES=$(TILE_CORES) DESIGN_CONFIG=$(FLOW_DIR)/rast_tile/config.mk
+ORFS_TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(FLOW_DIR)/rast_top/config.mk
 
 # Each stage in turn, with its start and end in the log. A stage whose results
 # are current ends at once.
