@@ -62,12 +62,18 @@ flow-tile-final:
 
 # Each timing view is written in a session of its own corner, so that the fast
 # view does not get the slow corner's clock-to-output. The views come from the
-# routed tile with its extracted parasitics.
+# routed tile with its extracted parasitics. The abstract's obstructions take
+# one fixed box, which holds every route's own, so that a top placed against
+# an earlier abstract matches the final one.
+TILE_OBS_BOX = 1.08 0.409 124.902 124.601
+LEF_OBSTRUCTION = python3 $(FLOW_DIR)/scripts/lef_obstruction.py
+
 flow-tile-abstract: flow-tile-final
 	@echo "stage rast_tile views start $$(date '+%F %T')"
 	$(ORFS_TILE) do-generate_abstract CORNERS=slow
 	$(ORFS_TILE) do-generate_abstract CORNERS=typical
 	$(ORFS_TILE) do-generate_abstract CORNERS=fast
+	$(LEF_OBSTRUCTION) $(TILE_RESULTS)/rast_tile.lef --box $(TILE_OBS_BOX)
 	@echo "stage rast_tile views end $$(date '+%F %T')"
 
 flow-tile-check:
@@ -208,6 +214,7 @@ flow-$(1)-views:
 	$(foreach mode,func shift,$(3) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(mode) RAST_VIEWS_DIR=$(VIEWS_DIR)/$(1) RAST_VIEW_STEP=constraints RAST_VIEW_CORNER=slow \
 	  RAST_VIEW_MODE=$(mode) RAST_VIEW_SDC=$(FLOW_DIR)/constraints/$(1)_$(mode).sdc && ) true
+	$(if $(filter rast_tile,$(1)),$(LEF_OBSTRUCTION) $(VIEWS_DIR)/$(1)/$(1).lef --box $(TILE_OBS_BOX))
 endef
 $(eval $(call flow_views,rast_tile,$(TILE_RESULTS),$(ORFS_TILE)))
 $(eval $(call flow_views,rast_top,$(TOP_RESULTS),$(ORFS_TOP)))
