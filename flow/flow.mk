@@ -50,9 +50,11 @@ flow-tile-global-place:
 flow-tile-place:
 	$(ORFS_TILE) place
 
-# Routing and fill, Vt recovery, then the final report and the GDS
+# Routing, the ECO after routing, fill, Vt recovery, then the final report and
+# the GDS
 flow-tile-final:
 	$(call flow_stages,rast_tile,$(FLOW_ROUTE_STAGES),$(ORFS_TILE))
+	$(call flow_step,rast_tile,eco,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_RESULTS)/5_4_eco.odb)
 	$(call flow_step,rast_tile,fill,$(ORFS_TILE) 6_1_fill $(TILE_RESULTS)/6_1_fill.sdc)
 	$(call flow_step,rast_tile,vt,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_RESULTS)/6_1_vt_swaps.txt)
 	$(call flow_step,rast_tile,finish,$(ORFS_TILE) finish)
@@ -111,6 +113,7 @@ flow-top-place: flow-tile-abstract
 
 flow-top-final: flow-tile-abstract
 	$(call flow_stages,rast_top,$(FLOW_ROUTE_STAGES),$(ORFS_TOP))
+	$(call flow_step,rast_top,eco,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_RESULTS)/5_4_eco.odb)
 	$(call flow_step,rast_top,fill,$(ORFS_TOP) 6_1_fill $(TOP_RESULTS)/6_1_fill.sdc)
 	$(call flow_step,rast_top,vt,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_RESULTS)/6_1_vt_swaps.txt)
 	$(call flow_step,rast_top,finish,$(ORFS_TOP) finish)
@@ -141,6 +144,28 @@ flow-top-clean:
 .PHONY: flow-ci
 flow-ci:
 	FLOW_WORK=$(FLOW_WORK)/ci $(FLOW_DIR)/scripts/ci_global_place.sh
+
+# ECO AFTER ROUTING
+# A stage between detailed routing and fill. The routed database is timed in
+# each mode as sign-off times it, with the final report's extraction read at
+# each corner. A mode whose setup at SS or hold at FF falls below the threshold
+# is repaired to the margins, the new and resized cells are legalized around
+# the others, and the nets that they touch are routed again. Rounds go on
+# while one repairs, up to ECO_ROUNDS, and fill reads the last database as
+# 5_route.odb. Margins and threshold are in ps and derived in doc/eco.rst.
+ECO_ROUNDS ?= 2
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
+ECO_THRESHOLD ?= 1
+ECO_SETTINGS = RAST_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RAST_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  RAST_ECO_THRESHOLD=$(ECO_THRESHOLD)
+
+define flow_eco
+$(2)/5_4_eco.odb: $(2)/5_3_fillcell.odb $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_rounds.sh
+	$(FLOW_DIR)/scripts/eco_rounds.sh $(1) $(2) $(ECO_ROUNDS) $(3) $(ECO_SETTINGS)
+endef
+$(eval $(call flow_eco,rast_tile,$(TILE_RESULTS),$(ORFS_TILE)))
+$(eval $(call flow_eco,rast_top,$(TOP_RESULTS),$(ORFS_TOP)))
 
 # VT RECOVERY
 # A stage between fill and the final report. The routed, filled database is

@@ -1,0 +1,214 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set round $::env(RAST_ECO_ROUND)
+set mode $::env(RAST_ECO_MODE)
+set input $::env(RESULTS_DIR)/$::env(RAST_ECO_INPUT)
+set output $::env(RESULTS_DIR)/$::env(RAST_ECO_OUTPUT)
+
+# DESIGN AND PARASITICS
+# Both corners read the one extraction of the platform's rules, each under
+# its own name, as the final report and sign-off do. The first session on a
+# database writes its SPEF and the other mode's session reads it.
+read_db $input.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+if {![file exists $input.spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $input.spef.part
+  file rename -force $input.spef.part $input.spef
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $input.spef
+}
+
+# CONSTRAINTS
+# The mode's own constraints as sign-off reads them, with the tree built
+set ::env(SIGNOFF_MODE) 1
+set ::clock_tree_built 1
+source $::env(RAST_ECO_SDC)
+set_propagated_clock [all_clocks]
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# FIGURES
+# Setup at SS and hold at FF are the repaired checks, the other two are
+# printed for reference. Margins and the repair threshold are in ps.
+set setup_margin $::env(RAST_ECO_SETUP_MARGIN)
+set hold_margin $::env(RAST_ECO_HOLD_MARGIN)
+set threshold $::env(RAST_ECO_THRESHOLD)
+
+proc report_figures {label} {
+  global mode round
+  set misses 0
+  foreach {corner name side check} {slow SS max setup fast FF min hold slow SS min hold fast FF max setup} {
+    set worst_slack inf
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] {
+      set worst_slack [expr {min($worst_slack, [sta::time_sta_ui [$path slack]])}]
+    }
+    set failing [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0]
+    set total 0
+    foreach path $failing {
+      set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+    }
+    puts [format "eco: round %d %s, %s %s %s: WNS %.2f ps, TNS %.3f ns, %d endpoints under 0" \
+      $round $label $mode $name $check $worst_slack [expr {$total / 1000.0}] [llength $failing]]
+    if {$name eq "SS" && $check eq "setup" || $name eq "FF" && $check eq "hold"} {
+      set below [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max $::threshold]
+      incr misses [llength $below]
+    }
+  }
+  return $misses
+}
+
+set misses [report_figures before]
+if {$misses == 0 || !$::env(RAST_ECO_REPAIR)} {
+  puts "eco: round $round $mode, $misses endpoints below $threshold ps, no repair"
+  exit
+}
+
+# REPAIR
+# Each instance's master and place, and each net's pins, are kept, so that the
+# cells and nets that the repair touches can be found afterwards. A cell's
+# threshold variants share its footprint and pins, so a threshold swap alone
+# moves no cell and no wire.
+set block [ord::get_db_block]
+proc instance_place {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+remove_fillers
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+  set place_before([$inst getName]) [instance_place $inst]
+}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+# repair_timing times a changed net of a routed design on a global route that
+# it rebuilds from the net's wires, and stops where these miss a pin's grid
+# cell (RSZ-0074). The changed nets are estimated from placement instead, and
+# every other net keeps its extracted parasitics.
+rename design_is_routed design_is_routed_check
+proc design_is_routed {args} {
+  return 0
+}
+est::set_parasitics_src placement
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+rename design_is_routed {}
+rename design_is_routed_check design_is_routed
+
+# LEGALIZATION
+# Cells whose footprint the repair left alone are locked, so that only new and
+# resized cells move.
+set changed {}
+set placed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists place_before($name)] || $place_before($name) ne [instance_place $inst]} {
+    lappend placed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED CELLS
+set stream [open $::env(REPORTS_DIR)/5_4_eco_${round}_${mode}_cells.txt w]
+puts $stream "# instance, master before the round (- if added), master after it"
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![info exists master_before($name)]} {
+    incr added
+    puts $stream "$name - $master"
+    lappend changed $inst
+  } elseif {$master_before($name) ne $master} {
+    puts $stream "$name $master_before($name) $master"
+    lappend changed $inst
+  }
+}
+close $stream
+puts "eco: round $round $mode, [llength $changed] cells added or resized ($added added),\
+  [llength $placed] placed again"
+report_figures "after repair, before routing"
+
+# WIRES
+# Every net whose pins changed, or that reaches a cell that was added,
+# resized or moved, loses its wires and is routed again.
+set rerouted {}
+foreach inst $placed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
+    dict set rerouted $name $net
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: round $round $mode, [dict size $rerouted] nets to route again"
+
+# The global router keeps every net that has wires, and its incremental mode
+# stops on a routed database (GRT-0703), so a full run routes the nets left
+# without wires.
+global_route -verbose
+
+# DETAILED ROUTING
+# A pin of an untouched net can lose its access point beside a new cell, and
+# the router then stops with DRT-1231. That net's wires are removed as well and
+# the router runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_${mode}_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error $message
+  }
+  puts "eco: round $round $mode, $pin_name has no access point, its net is routed again"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_${mode}_antennas.log
+if {![design_is_routed]} {
+  error "eco: round $round $mode, unrouted nets remain"
+}
+
+# FILL AND OUTPUT
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $output.odb.part
+file rename -force $output.odb.part $output.odb
