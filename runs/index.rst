@@ -151,6 +151,17 @@ a run reaches those stages. Records of the runs follow the table.
      - tile 0 after routing, sign-off DRC and LVS pass; top 13,231 to 0, DRC and LVS pass
      - tile 71,675 placed with fill and taps; top 51,492 placed
      - dies as r07 (frozen)
+   * - `ECO on r11 <eco_r11.rst>`__
+     - tile, top
+     - as r11
+     - ECO stage on copies of r11's routed databases: timing, repair, legalization and global routing; detailed route stopped at 15 GB (tile)
+     - tile -45.55 to -35.75, top -31.88 to +10.06 (stage's timing; after repair, estimate before routing)
+     - tile -4.39 to -1.16, top -0.06 to 0 (estimate before routing)
+     - tile -0.03 to +5.19 ps, top +0.22 to +5.25 ps at FF (estimate before routing)
+     -
+     -
+     - tile 102 added, 482 resized; top 13 added, 22 resized
+     -
    * - `multiplier rows <multiplier_pairing.rst>`__
      - top
      - as r09

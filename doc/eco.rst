@@ -1,0 +1,113 @@
+ECO after routing
+=================
+
+The flow repairs timing for the last time at global routing, on the global
+router's estimate of every wire. Detailed routing then moves each path by tens
+of ps either way, so a routed level can miss sign-off by a few endpoints that
+no earlier stage saw. On r11 the tile missed functional setup at SS by 45.5 ps
+(240 endpoints, TNS -4.39 ns) and hold at FF by 0.7 ps (two endpoints behind
+``cfg_offset[5]``), and the top missed setup by 31.9 ps on four endpoints into
+an SRAM's write data. The ECO stage repairs these on the routed database, so
+that one ``make signoff`` closes without edits by hand.
+
+The stage
+---------
+
+The stage runs at each level between detailed routing and fill, as stage
+``eco`` of ``make flow-tile-final`` and ``make flow-top-final``
+(``flow/scripts/eco_rounds.sh`` and ``flow/scripts/eco.tcl``). It reads the
+routed database with its fillers (``5_3_fillcell.odb``), writes
+``5_4_eco.odb``, and copies that over ``5_route.odb``, which the fill stage,
+Vt recovery and the final report read in turn. make runs it again only when
+the routed database or one of its two scripts is newer than ``5_4_eco.odb``.
+
+Each session times one mode as sign-off times it:
+
+- The routed database is extracted with the platform's rules, as the final
+  report extracts it, and the one SPEF is read for the slow and the fast corner
+  under their own names. The first session on a database writes the SPEF and
+  the next one reads it.
+- The mode's own constraints are read as sign-off reads them
+  (``SIGNOFF_MODE``, the tree built), with propagated clocks and recovery,
+  removal and clock gating checks.
+- Setup at SS and hold at FF decide whether the mode is repaired. Both are
+  printed with setup at FF and hold at SS, as WNS, TNS and the count of
+  endpoints under 0, on lines that begin with ``eco: round``.
+
+A mode with an endpoint below the threshold is repaired in the same session:
+
+- Fillers are removed, and setup is repaired to the setup margin, then hold to
+  the hold margin at both corners without taking setup below 0.
+- repair_timing estimates the nets that it changes from placement, and every
+  other net keeps its extracted parasitics. On a routed database it would
+  otherwise rebuild a changed net's global route from its wires, and that
+  stops where the wires miss a pin's grid cell (RSZ-0074, seen on r11's tile).
+- Cells that were added, resized or cloned are legalized while every other
+  cell is locked. A threshold swap keeps the cell's footprint and pins, so
+  such a cell keeps its place and its wires.
+- Every net whose pins changed, or that reaches a cell that was placed again,
+  loses its wires. The global router's incremental mode stops on a routed
+  database (GRT-0703), but a full run keeps every net that has wires and
+  routes only the others, and the detailed router then routes them.
+- Where the detailed router stops because a pin of an untouched net has lost
+  its access point beside a new cell (DRT-1231), that net's wires are removed
+  too and the router runs again, up to five times.
+- Antennas are checked and repaired, fillers are placed again, and the
+  database is written. The cells that changed are listed in
+  ``5_4_eco_ROUND_MODE_cells.txt`` beside the level's reports.
+
+Round 0 times the shift mode on the routed database. Each later round times
+the functional mode and then the shift mode, and repairs a mode where it
+misses. The functional mode goes first because its repair usually covers the
+shift mode's misses as well. Rounds repeat while one of them repairs, up to
+``ECO_ROUNDS`` (2), and one more round only times, so that the log always ends
+with both modes' figures on the final database.
+
+Margins
+-------
+
+The margins are in ps and set in ``flow/flow.mk``. The uncertainty (27 ps
+setup, 8 ps hold) and the 5% derates are in the constraints already, so the
+margins cover only what the stage does not see.
+
+The threshold (``ECO_THRESHOLD``, 1 ps) covers the difference between the
+stage's timing and sign-off's. On r11, before the stage:
+
+============================  ========================  ========================
+check                         stage                     sign-off
+============================  ========================  ========================
+tile, func, setup at SS       -45.55 ps, 240 endpoints  -45.55 ps, 240 endpoints
+tile, func, setup TNS at SS   -4.388 ns                 -4.388 ns
+tile, func, hold at FF        -0.03 ps, 1 endpoint      -0.71 ps, 2 endpoints
+tile, shift, hold at FF       -0.03 ps, 1 endpoint      -0.71 ps, 2 endpoints
+tile, shift, hold at SS       24.88 ps                  24.88 ps
+tile, func, hold at SS        27.87 ps                  24.88 ps
+top, func, setup at SS        -31.88 ps, 4 endpoints    -31.9 ps, 4 endpoints
+top, func, hold at FF         0.22 ps                   0.2 ps
+top, shift, setup at SS       194.21 ps                 194.2 ps
+============================  ========================  ========================
+
+Setup is the same to 0.01 ps. Hold at an input differs because the port
+budgets count from the register at the mean clock arrival. Sign-off loads one
+corner at a time and takes ``u_staging.g_entry[7].payload[59]`` at SS and
+``payload[41]`` at FF, while the stage loads both corners and takes one
+register for both. The tile's inputs then read hold at FF up to 0.7 ps better
+in the stage. Sign-off's functional hold at SS is a scan input path, which the
+stage times in the shift mode.
+
+The setup margin (``ECO_SETUP_MARGIN``, 10 ps) and the hold margin
+(``ECO_HOLD_MARGIN``, 5 ps) cover the 0.7 ps above and the difference between
+a changed net's placement estimate and its routed extraction. That difference
+has not been measured yet, because no repaired database has been routed to
+its end (see the run record of the stage on r11).
+
+Run time and memory
+-------------------
+
+A timing session of the tile takes about 3 minutes and 3.5 GB (extraction
+45 s, reading the SPEF at two corners 40 s). The tile's functional repair on
+r11 took 8 minutes on 4 threads. The detailed router works over the whole die
+however few nets changed: its pin access took 13 minutes on 4 threads, and
+its first pass grew to 15 GB (with the session's 3.5 GB) at about a third of
+the die, after 5 minutes. A round needs about as much memory as the level's
+first detailed route (23 GB for the tile and 26 GB for the top on 10 threads).

@@ -114,6 +114,7 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 - [doc/interface.rst](doc/interface.rst): ports, packets, resets and outcomes
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and what covers each
 - [doc/vt_mix.rst](doc/vt_mix.rst): the Vt budget, the recovery stage and its margins, with its figures (generated)
+- [doc/eco.rst](doc/eco.rst): the ECO stage after routing, its rounds and margins
 - [doc/integration.rst](doc/integration.rst): outline, pins, reserved bands, power, clocks, budgets, scan and the views for the chip team
 - [runs/index.rst](runs/index.rst): the table of runs and their records
 
