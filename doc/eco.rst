@@ -104,10 +104,11 @@ its end (see the run record of the stage on r11).
 Run time and memory
 -------------------
 
-A timing session of the tile takes about 3 minutes and 3.5 GB (extraction
+A timing session of the tile takes 2 to 3 minutes and 3.5 GB (extraction
 45 s, reading the SPEF at two corners 40 s). The tile's functional repair on
 r11 took 8 minutes on 4 threads. The detailed router works over the whole die
-however few nets changed: its pin access took 13 minutes on 4 threads, and
-its first pass grew to 15 GB (with the session's 3.5 GB) at about a third of
-the die, after 5 minutes. A round needs about as much memory as the level's
+however few nets changed: at the tile its pin access took 13 minutes on 4
+threads, and its first pass grew to 15 GB (with the session's 3.5 GB) within
+5 minutes. At the top, with 91 nets to route again, the first pass reached
+11.3 GB within 2 minutes. A round needs about as much memory as the level's
 first detailed route (23 GB for the tile and 26 GB for the top on 10 threads).

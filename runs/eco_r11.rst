@@ -6,9 +6,9 @@ on copies of r11's routed tile and top (``5_3_fillcell.odb``), with the top
 reading r11's tile views. Every session ran on 4 threads, and the machine
 allowed the trial 12 GB. The stage timed both levels, repaired them, and
 legalized and globally routed the repair. Neither level's repair was routed
-in detail: at the tile the detailed router passed that limit a third of the
-way through its first pass and was stopped, so fill, Vt recovery, the final
-report and sign-off did not run on a repaired database.
+in detail: at both levels the detailed router passed that limit early in its
+first pass and was stopped, so fill, Vt recovery, the final report and
+sign-off did not run on a repaired database.
 
 Timing against sign-off
 -----------------------
@@ -48,8 +48,12 @@ Three stops on the way
    instance (13 minutes) and then started its first pass over the whole die.
    At 10% it stood at 10.5 GB and then climbed by about 1 GB every 20 seconds
    with no violation found. It was stopped at 15 GB, after 5 minutes of the
-   pass. The first route of r11's tile went the same way on 10 threads (7.7 GB
-   at 10% of its first pass, 22.8 GB at its peak).
+   pass. The top, with 91 nets to route again, went the same way: track
+   assignment over every net, then 6.0 GB at 10% of the first pass after
+   47 s, and 11.3 GB about a minute later, where it was stopped. The first
+   route of r11's tile went the same way on 10 threads (7.7 GB at 10% of its
+   first pass, 22.8 GB at its peak). However few nets change, a round of the
+   stage costs a detailed route of the whole level.
 
 Repair
 ------
@@ -73,7 +77,7 @@ cells resized, net of the run  482 (459 to SLVT, 23   22 (20 threshold, 2
                                to another size)       larger)
 pins swapped                   183 instances          none
 nets routed again              1,744                  91
-repair session before routing  8 min, 3.5 GB          about 5 min, 3.6 GB
+session before routing        9 min, 3.5 GB          3 min, 3.6 GB
 =============================  =====================  =====================
 
 At the tile, setup stops at ``g_group[1].g_column[5].u_column.code_q[7]``,
