@@ -60,8 +60,13 @@ Round 0 times the shift mode on the routed database. Each later round times
 the functional mode and then the shift mode, and repairs a mode where it
 misses. The functional mode goes first because its repair usually covers the
 shift mode's misses as well. Rounds repeat while one of them repairs, up to
-``ECO_ROUNDS`` (2), and one more round only times, so that the log always ends
+``ECO_ROUNDS``, and one more round only times, so that the log always ends
 with both modes' figures on the final database.
+
+Each repair routes the whole level again, at about the time and memory of its
+first detailed route, so the build leaves the stage out unless ``ECO_ROUNDS``
+is set (``make flow-tile-final ECO_ROUNDS=1``). A routed repair has not yet
+been run to its end.
 
 Margins
 -------

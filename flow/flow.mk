@@ -54,9 +54,9 @@ flow-tile-place:
 
 # Routing, the ECO after routing, fill, Vt recovery, then the final report and
 # the GDS
-flow-tile-final:
+flow-tile-final: flow-tile-place
 	$(call flow_stages,rast_tile,$(FLOW_ROUTE_STAGES),$(ORFS_TILE))
-	$(call flow_step,rast_tile,eco,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_RESULTS)/5_4_eco.odb)
+	$(if $(filter-out 0,$(ECO_ROUNDS)),$(call flow_step,rast_tile,eco,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_RESULTS)/5_4_eco.odb))
 	$(call flow_step,rast_tile,fill,$(ORFS_TILE) 6_1_fill $(TILE_RESULTS)/6_1_fill.sdc)
 	$(call flow_step,rast_tile,vt,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_RESULTS)/6_1_vt_swaps.txt)
 	$(call flow_step,rast_tile,finish,$(ORFS_TILE) finish)
@@ -77,6 +77,30 @@ flow-tile-abstract: flow-tile-final
 	$(ORFS_TILE) do-generate_abstract CORNERS=fast
 	$(LEF_OBSTRUCTION) $(TILE_RESULTS)/rast_tile.lef --box $(TILE_OBS_BOX)
 	@echo "stage rast_tile views end $$(date '+%F %T')"
+
+# EARLY TILE VIEWS
+# The top's synthesis, floorplan and placement read views of the placed tile,
+# so that they run beside the tile's tree and routing. The top's tree and
+# later stages read the routed tile's views. Both abstracts take the fixed
+# obstruction box, so they must be equal, and flow-top-final compares them.
+TILE_EARLY = $(FLOW_WORK)/tile-early
+.PHONY: flow-tile-early-abstract
+flow-tile-early-abstract: flow-tile-place
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_EARLY)/rast_tile.lef
+
+$(TILE_EARLY)/rast_tile.lef: $(TILE_RESULTS)/3_place.odb
+	@echo "stage rast_tile early-views start $$(date '+%F %T')"
+	rm -rf $(TILE_EARLY).part
+	mkdir -p $(TILE_EARLY).part
+	for corner in slow typical fast; do \
+	  $(ORFS_TILE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	  mv $(TILE_RESULTS)/rast_tile_$$corner.lib $(TILE_EARLY).part/ || exit 1; \
+	done
+	mv $(TILE_RESULTS)/rast_tile.lef $(TILE_EARLY).part/
+	$(LEF_OBSTRUCTION) $(TILE_EARLY).part/rast_tile.lef --box $(TILE_OBS_BOX)
+	rm -rf $(TILE_EARLY)
+	mv $(TILE_EARLY).part $(TILE_EARLY)
+	@echo "stage rast_tile early-views end $$(date '+%F %T')"
 
 flow-tile-check:
 	$(ORFS_TILE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -103,25 +127,28 @@ flow-tile-clean:
 # TOP
 .PHONY: flow-top-synth flow-top-synth-only flow-top-floorplan flow-top-global-place flow-top-place flow-top-final
 .PHONY: flow-top-check flow-top-ci-checks flow-top-report flow-top-image flow-top-clock-report flow-top-clean
-flow-top-synth: flow-tile-abstract
-	$(ORFS_TOP) synth
+ORFS_TOP_EARLY = $(ORFS_TOP) RAST_TILE_VIEWS=$(TILE_EARLY)
+
+flow-top-synth: flow-tile-early-abstract
+	$(ORFS_TOP_EARLY) synth
 
 # The top's netlist alone, for CI's early check, with the tile a black box.
 flow-top-synth-only:
 	$(ORFS_TOP) RAST_TILE_BLACKBOX=1 do-yosys-canonicalize do-yosys
 
-flow-top-floorplan: flow-tile-abstract
-	$(ORFS_TOP) floorplan
+flow-top-floorplan: flow-tile-early-abstract
+	$(ORFS_TOP_EARLY) floorplan
 
-flow-top-global-place: flow-tile-abstract
-	$(ORFS_TOP) 3_3_place_gp
+flow-top-global-place: flow-tile-early-abstract
+	$(ORFS_TOP_EARLY) 3_3_place_gp
 
-flow-top-place: flow-tile-abstract
-	$(ORFS_TOP) place
+flow-top-place: flow-tile-early-abstract
+	$(call flow_stages,rast_top,synth floorplan place,$(ORFS_TOP_EARLY))
 
-flow-top-final: flow-tile-abstract
-	$(call flow_stages,rast_top,$(FLOW_ROUTE_STAGES),$(ORFS_TOP))
-	$(call flow_step,rast_top,eco,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_RESULTS)/5_4_eco.odb)
+flow-top-final: flow-top-place flow-tile-abstract
+	cmp $(TILE_EARLY)/rast_tile.lef $(TILE_RESULTS)/rast_tile.lef
+	$(call flow_stages,rast_top,cts grt route,$(ORFS_TOP))
+	$(if $(filter-out 0,$(ECO_ROUNDS)),$(call flow_step,rast_top,eco,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_RESULTS)/5_4_eco.odb))
 	$(call flow_step,rast_top,fill,$(ORFS_TOP) 6_1_fill $(TOP_RESULTS)/6_1_fill.sdc)
 	$(call flow_step,rast_top,vt,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_RESULTS)/6_1_vt_swaps.txt)
 	$(call flow_step,rast_top,finish,$(ORFS_TOP) finish)
@@ -161,7 +188,9 @@ flow-ci:
 # the others, and the nets that they touch are routed again. Rounds go on
 # while one repairs, up to ECO_ROUNDS, and fill reads the last database as
 # 5_route.odb. Margins and threshold are in ps and derived in doc/eco.rst.
-ECO_ROUNDS ?= 2
+# Each repair routes the whole level again (about a first route's time and
+# memory), so the stage is left out of the build unless ECO_ROUNDS is set.
+ECO_ROUNDS ?= 0
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_THRESHOLD ?= 1

@@ -17,10 +17,16 @@ export SDC_FILE = $(RAST_FLOW)/constraints/rast_top_func.sdc
 export RAST_SDC_FILE = $(SDC_FILE)
 
 # MACROS
+# Synthesis, floorplan and placement read the placed tile's views, so that
+# they run beside the tile's routing, and every later stage reads the routed
+# tile's timing views through the corners' lists. The abstracts of the two are
+# equal, and the early files are the stages' make prerequisites, so the routed
+# tile's views do not send the top back to synthesis.
 export RAST_TILE_VIEWS ?= $(WORK_HOME)/results/asap7/rast_tile/base
+export RAST_TILE_EARLY ?= $(WORK_HOME)/tile-early
 RAST_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(RAST_TILE_VIEWS)/rast_tile.lef
-export ADDITIONAL_LIBS = $(RAST_SRAM_LIB) $(RAST_TILE_VIEWS)/rast_tile_slow.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(RAST_TILE_EARLY)/rast_tile.lef
+export ADDITIONAL_LIBS = $(RAST_SRAM_LIB) $(RAST_TILE_EARLY)/rast_tile_slow.lib
 # The platform's SRAM has an abstract and no layout, so it stays empty in the GDS.
 export ADDITIONAL_GDS = $(RAST_TILE_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram_256x128
