@@ -9,6 +9,8 @@ source $::env(RAST_SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   # As the flow estimates the tree after it is built (top_pre_cts.tcl)
   set_wire_rc -clock -layer M5
@@ -21,6 +23,7 @@ proc percentile {sorted fraction} {
 
 # REGISTERS
 set arrivals {}
+set register_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
   set iterm [sta::sta_to_db_pin $pin]
   set master [[$iterm getInst] getMaster]
@@ -32,12 +35,15 @@ foreach pin [get_pins -hierarchical */CLK] {
     continue
   }
   dict lappend arrivals [get_name $clocks] [get_property $pin arrival_max_rise]
+  dict set register_pins [$iterm getInst] [list [get_name $clocks] $pin]
 }
 if {[dict size $arrivals] == 0} {
   error "clock report: no register with a propagated clock"
 }
 
 set report [open $::env(REPORTS_DIR)/clock_report_$stage.rpt w]
+puts $report "corners: $::env(CORNERS)"
+puts "clock report: corners $::env(CORNERS)"
 foreach clock [lsort [dict keys $arrivals]] {
   set sorted [lsort -real [dict get $arrivals $clock]]
   set mean [expr {[tcl::mathop::+ {*}$sorted] / double([llength $sorted])}]
@@ -48,6 +54,74 @@ foreach clock [lsort [dict keys $arrivals]] {
   puts $report $line
   puts "clock report: $line"
 }
+
+# PORT REGISTERS
+# Each register on a port path, against the mean of all registers on its
+# clock. The bar is 5% of the period, or 30 ps where that is more.
+source [file join [file dirname [info script]] port_registers.tcl]
+set offsets {}
+foreach inst [port_registers 1] {
+  if {![dict exists $register_pins $inst]} {
+    continue
+  }
+  lassign [dict get $register_pins $inst] clock pin
+  dict lappend offsets $clock [list [get_property $pin arrival_max_rise] [$inst getName]]
+}
+foreach clock [lsort [dict keys $offsets]] {
+  set values [dict get $arrivals $clock]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set bar [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
+  set worst {0 ""}
+  set over 0
+  set early 0
+  set late 0
+  foreach entry [dict get $offsets $clock] {
+    lassign $entry arrival name
+    set offset [expr {$arrival - $mean}]
+    set early [expr {min($early, $offset)}]
+    set late [expr {max($late, $offset)}]
+    if {abs($offset) > abs([lindex $worst 0])} {
+      set worst [list $offset $name]
+    }
+    if {abs($offset) > $bar} {
+      incr over
+    }
+  }
+  set line [format "%s: %d port registers from %+.1f to %+.1f ps of the mean %.1f ps, worst %+.1f ps (%s), %d over %.1f ps" \
+    $clock [llength [dict get $offsets $clock]] $early $late $mean {*}$worst $over $bar]
+  puts $report $line
+  puts "clock report: $line"
+}
+
+# CLOCK SLEW
+# Worst transition at the registers' clock pins in this session's corners.
+set slews {}
+dict for {inst entry} $register_pins {
+  set pin [lindex $entry 1]
+  lappend slews [list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] [$inst getName]]
+}
+set slews [lsort -real -index 0 -decreasing $slews]
+set over_limit 0
+set over_margin 0
+foreach entry $slews {
+  if {[lindex $entry 0] > 60.0} {
+    incr over_limit
+  }
+  if {[lindex $entry 0] > 50.0} {
+    incr over_margin
+  }
+}
+set line [format "clock slew: worst %.1f ps (%s), %d pins over 60 ps, %d over 50 ps" {*}[lindex $slews 0] $over_limit $over_margin]
+puts $report $line
+puts "clock report: $line"
+
+# SLACK AND HOLD BUFFERS
+set holds [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]]
+set line [format "slack: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d hold buffers" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $holds]
+puts $report $line
+puts "clock report: $line"
 
 # TILES
 set tiles [lsearch -all -inline -exact [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] rast_tile]
