@@ -2,6 +2,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+
 set ::clock_tree_built 1
 source $::env(RAST_SDC_FILE)
 estimate_parasitics -placement
@@ -28,6 +29,90 @@ proc clock_net {name} {
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+
+# LEAF SPAN
+# Leaf wires of 60 to 130 um, routed on the lower layers, gave up to 70 ps of
+# clock slew at TT (r11) against a limit of 60. A leaf net whose registers
+# spread over more than RAST_CLOCK_LEAF_SPAN um (half perimeter) is split at
+# the median of its longer side, and each part gets a copy of the leaf buffer
+# at its centre, driven from the same parent net, until every part fits. The
+# tree builder's dummy loads stay with the first part.
+proc pin_span {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [centre [$pin getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set leaf_span [expr {$::env(RAST_CLOCK_LEAF_SPAN) * $dbu}]
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"} {
+      lappend pins $iterm
+    } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+      set pins {}
+      break
+    }
+  }
+  if {[llength $pins] > 1} {
+    lassign [pin_span $pins] width height
+    if {$width + $height > $leaf_span} {
+      lappend leaves [list [$driver getInst] $pins]
+    }
+  }
+}
+
+set split_buffers 0
+foreach leaf $leaves {
+  lassign $leaf buffer pins
+  set parent [[$buffer findITerm A] getNet]
+  set name [$buffer getName]
+  set parts [list [list $buffer [[$buffer findITerm Y] getNet] $pins]]
+  set done {}
+  while {[llength $parts]} {
+    lassign [lindex $parts 0] part_buffer part_net part_pins
+    set parts [lrange $parts 1 end]
+    lassign [pin_span $part_pins] width height cx cy
+    if {$width + $height <= $leaf_span || [llength $part_pins] < 2} {
+      $part_buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis [lmap pin $part_pins {list $pin {*}[centre [$pin getInst]]}]]
+    set half [expr {[llength $sorted] / 2}]
+    set kept [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set moved [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+    set copy [clock_buffer "${name}_split_$split_buffers" [$buffer getMaster] $cx $cy]
+    set copy_net [clock_net "[$part_net getName]_split_$split_buffers"]
+    incr split_buffers
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $copy_net
+    foreach pin $moved {
+      $pin disconnect
+      $pin connect $copy_net
+    }
+    lappend parts [list $part_buffer $part_net $kept] [list $copy $copy_net $moved]
+  }
+}
+puts "post cts: [llength $leaves] leaf nets over [expr {$leaf_span / $dbu}] um split with $split_buffers more leaf buffers"
+estimate_parasitics -placement
 
 # Arrivals of the registers on each clock, and the registers that a clock
 # reaches through clock buffers alone. Clock gates are not registers here.
@@ -381,6 +466,121 @@ foreach sram [dict keys $srams] {
     $sram [[dict get $entry best] getName] [dict get $entry error] [dict get $entry target]]
 }
 estimate_parasitics -placement
+
+# PORT REGISTERS ON FEEDS OF THEIR OWN
+# The port registers held back before the tree are grouped by place, at most
+# 16 to a group within a 30 um square. Each group gets an inverter chain from
+# the root like a tile's, and delay buffers at the root end bring the group's
+# mean arrival to the mean of all registers on its clock.
+set group_span [expr {30 * $dbu}]
+set group_size 16
+set port_groups {}
+foreach port [dict keys $::port_clock_pins] {
+  set pending {}
+  foreach pin [dict get $::port_clock_pins $port] {
+    lappend pending [list $pin {*}[centre [$pin getInst]]]
+  }
+  set pending [lsort -integer -index 2 [lsort -integer -index 1 $pending]]
+  set index 0
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] seed sx sy
+    set members {}
+    set rest {}
+    foreach entry $pending {
+      lassign $entry pin x y
+      if {[llength $members] < $group_size && abs($x - $sx) <= $group_span && $y - $sy <= $group_span} {
+        lappend members $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set pending $rest
+    set gx [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+    set gy [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / [llength $members]}]
+    dict set port_groups "${port}_$index" [dict create port $port x $gx y $gy pins [lmap entry $members {lindex $entry 0}]]
+    incr index
+  }
+}
+
+proc group_arrival {pins} {
+  return [mean [lmap pin $pins {get_property [get_pins [[$pin getInst] getName]/CLK] arrival_max_rise}]]
+}
+
+proc group_arrivals {groups} {
+  estimate_parasitics -placement
+  set result {}
+  dict for {name group} $groups {
+    dict set result $name [group_arrival [dict get $group pins]]
+  }
+  return $result
+}
+
+foreach name [dict keys $port_groups] {
+  set group [dict get $port_groups $name]
+  set root [dict get $roots [dict get $group port]]
+  set rx [dict get $root x]
+  set ry [dict get $root y]
+  set gx [dict get $group x]
+  set gy [dict get $group y]
+  set points [list [list $rx $ry] [list $spine_x $ry] [list $spine_x $gy] [list $gx $gy]]
+  set length [expr {abs($spine_x - $rx) + abs($gy - $ry) + abs($gx - $spine_x)}]
+  set stages [expr {max(1, int(ceil(double($length) / $feed_step))) | 1}]
+  for {set index 0} {$index <= $stages} {incr index} {
+    lassign [path_point $points [expr {$length * $index / double($stages)}]] x y
+    set inst [clock_buffer "clkbuf_port_${index}_$name" $feed_master $x $y]
+    if {$index == 0} {
+      set first [$inst findITerm A]
+    } else {
+      [$inst findITerm A] connect $net
+    }
+    set net [clock_net "clknet_port_${index}_$name"]
+    [$inst findITerm Y] connect $net
+  }
+  foreach pin [dict get $group pins] {
+    $pin connect $net
+  }
+  dict set port_groups $name first $first
+  dict set port_groups $name stages [expr {$stages + 1}]
+  dict set port_groups $name pads [set_pads "port_$name" {} [dict get $root net] [list $first] \
+    1 $pad_master $rx $ry]
+}
+set single [group_arrivals $port_groups]
+foreach name [dict keys $port_groups] {
+  set root [dict get $roots [dict get $port_groups $name port]]
+  dict set port_groups $name pads [set_pads "port_$name" [dict get $port_groups $name pads] [dict get $root net] \
+    [list [dict get $port_groups $name first]] $trial $pad_master [dict get $root x] [dict get $root y]]
+}
+set current [group_arrivals $port_groups]
+foreach name [dict keys $port_groups] {
+  dict set port_groups $name step [expr {max(([dict get $current $name] - [dict get $single $name]) / double($trial - 1), 5.0)}]
+  dict set port_groups $name count $trial
+}
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [register_arrivals]
+  set changed 0
+  dict for {name group} $port_groups {
+    set target [mean [dict get $arrivals [dict get $group port]]]
+    set count [expr {max(0, [dict get $group count] + int(round(($target - [dict get $current $name]) / [dict get $group step])))}]
+    if {$count == [dict get $group count]} {
+      continue
+    }
+    set root [dict get $roots [dict get $group port]]
+    dict set port_groups $name pads [set_pads "port_$name" [dict get $group pads] [dict get $root net] \
+      [list [dict get $group first]] $count $pad_master [dict get $root x] [dict get $root y]]
+    dict set port_groups $name count $count
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+  set current [group_arrivals $port_groups]
+}
+set arrivals [register_arrivals]
+dict for {name group} $port_groups {
+  puts [format "post cts: port group %s, %d registers at (%.0f, %.0f) um, %d inverters and %d delay buffers, %.1f ps for a target of %.1f" \
+    $name [llength [dict get $group pins]] [expr {[dict get $group x] / double($dbu)}] [expr {[dict get $group y] / double($dbu)}] \
+    [dict get $group stages] [dict get $group count] [dict get $current $name] [mean [dict get $arrivals [dict get $group port]]]]
+}
 
 # SUPPLY PINS
 # The tree's buffers and the feeds built above are not yet on the supply nets,
