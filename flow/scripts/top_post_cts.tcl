@@ -32,11 +32,13 @@ proc mean {values} {
 
 # LEAF SPAN
 # Leaf wires of 60 to 130 um, routed on the lower layers, gave up to 70 ps of
-# clock slew at TT (r11) against a limit of 60. A leaf net whose registers
-# spread over more than RAST_CLOCK_LEAF_SPAN um (half perimeter) is split at
-# the median of its longer side, and each part gets a copy of the leaf buffer
-# at its centre, driven from the same parent net, until every part fits. The
-# tree builder's dummy loads stay with the first part.
+# clock slew at TT (r11) against a limit of 60. Some leaf buffers of the gated
+# trees also sat 80 um from their registers. A leaf net that spans more than
+# RAST_CLOCK_LEAF_SPAN um (half perimeter, driver included) is split at the
+# median of its registers' longer side until every part fits, each part with
+# a copy of the leaf buffer driven from the same parent net, and each buffer
+# is placed at the centre of its registers. The tree builder's dummy loads
+# stay with the first part.
 proc pin_span {pins} {
   set xs {}
   set ys {}
@@ -72,7 +74,7 @@ foreach net [$block getNets] {
     }
   }
   if {[llength $pins] > 1} {
-    lassign [pin_span $pins] width height
+    lassign [pin_span [concat $pins [list $driver]]] width height
     if {$width + $height > $leaf_span} {
       lappend leaves [list [$driver getInst] $pins]
     }
@@ -111,13 +113,15 @@ foreach leaf $leaves {
     lappend parts [list $part_buffer $part_net $kept] [list $copy $copy_net $moved]
   }
 }
-puts "post cts: [llength $leaves] leaf nets over [expr {$leaf_span / $dbu}] um split with $split_buffers more leaf buffers"
+puts "post cts: [llength $leaves] leaf nets over [expr {$leaf_span / $dbu}] um, $split_buffers more leaf buffers"
 estimate_parasitics -placement
 
-# Arrivals of the registers on each clock, and the registers that a clock
-# reaches through clock buffers alone. Clock gates are not registers here.
+# Late arrivals of the registers on each clock (early ones in
+# ::early_arrivals), and the registers that a clock reaches through clock
+# buffers alone. Clock gates are not registers here.
 proc register_arrivals {} {
   set ::clock_leaves {}
+  set ::early_arrivals {}
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -130,6 +134,7 @@ proc register_arrivals {} {
     set port [any_clock_port [$iterm getNet]]
     if {$port ne ""} {
       dict lappend arrivals $port [get_property $pin arrival_max_rise]
+      dict lappend ::early_arrivals $port [get_property $pin arrival_min_rise]
     }
     if {[ungated_clock_port [$iterm getNet]] ne ""} {
       lassign [$inst getLocation] x y
@@ -502,15 +507,19 @@ foreach port [dict keys $::port_clock_pins] {
   }
 }
 
-proc group_arrival {pins} {
-  return [mean [lmap pin $pins {get_property [get_pins [[$pin getInst] getName]/CLK] arrival_max_rise}]]
-}
-
-proc group_arrivals {groups} {
+# Mean late and early arrival of each group, less the same means over all
+# registers on its clock
+proc group_offsets {groups} {
   estimate_parasitics -placement
+  set arrivals [register_arrivals]
   set result {}
   dict for {name group} $groups {
-    dict set result $name [group_arrival [dict get $group pins]]
+    set port [dict get $group port]
+    set pins [lmap pin [dict get $group pins] {get_pins [[$pin getInst] getName]/CLK}]
+    set late [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set early [mean [lmap pin $pins {get_property $pin arrival_min_rise}]]
+    dict set result $name [list [expr {$late - [mean [dict get $arrivals $port]]}] \
+      [expr {$early - [mean [dict get $::early_arrivals $port]]}]]
   }
   return $result
 }
@@ -544,23 +553,28 @@ foreach name [dict keys $port_groups] {
   dict set port_groups $name pads [set_pads "port_$name" {} [dict get $root net] [list $first] \
     1 $pad_master $rx $ry]
 }
-set single [group_arrivals $port_groups]
+set single [group_offsets $port_groups]
 foreach name [dict keys $port_groups] {
   set root [dict get $roots [dict get $port_groups $name port]]
   dict set port_groups $name pads [set_pads "port_$name" [dict get $port_groups $name pads] [dict get $root net] \
     [list [dict get $port_groups $name first]] $trial $pad_master [dict get $root x] [dict get $root y]]
 }
-set current [group_arrivals $port_groups]
+set current [group_offsets $port_groups]
 foreach name [dict keys $port_groups] {
-  dict set port_groups $name step [expr {max(([dict get $current $name] - [dict get $single $name]) / double($trial - 1), 5.0)}]
+  lassign [dict get $single $name] late_one early_one
+  lassign [dict get $current $name] late early
+  dict set port_groups $name step [expr {max(($late - $late_one + $early - $early_one) / double($trial - 1), 5.0)}]
   dict set port_groups $name count $trial
 }
+
+# The delay buffers slow down more from FF to SS than the tree, whose wires
+# take a larger share of its delay. Each group is therefore set where its late
+# offset at SS and its early offset at FF are equal and opposite.
 for {set round 0} {$round < 4} {incr round} {
-  set arrivals [register_arrivals]
   set changed 0
   dict for {name group} $port_groups {
-    set target [mean [dict get $arrivals [dict get $group port]]]
-    set count [expr {max(0, [dict get $group count] + int(round(($target - [dict get $current $name]) / [dict get $group step])))}]
+    lassign [dict get $current $name] late early
+    set count [expr {max(0, [dict get $group count] - int(round(($late + $early) / [dict get $group step])))}]
     if {$count == [dict get $group count]} {
       continue
     }
@@ -573,13 +587,12 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$changed} {
     break
   }
-  set current [group_arrivals $port_groups]
+  set current [group_offsets $port_groups]
 }
-set arrivals [register_arrivals]
 dict for {name group} $port_groups {
-  puts [format "post cts: port group %s, %d registers at (%.0f, %.0f) um, %d inverters and %d delay buffers, %.1f ps for a target of %.1f" \
+  puts [format "post cts: port group %s, %d registers at (%.0f, %.0f) um, %d inverters and %d delay buffers, %+.1f ps late and %+.1f early from the registers' mean" \
     $name [llength [dict get $group pins]] [expr {[dict get $group x] / double($dbu)}] [expr {[dict get $group y] / double($dbu)}] \
-    [dict get $group stages] [dict get $group count] [dict get $current $name] [mean [dict get $arrivals [dict get $group port]]]]
+    [dict get $group stages] [dict get $group count] {*}[dict get $current $name]]
 }
 
 # SUPPLY PINS
