@@ -2,7 +2,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-
 set ::clock_tree_built 1
 source $::env(RAST_SDC_FILE)
 estimate_parasitics -placement
@@ -87,7 +86,6 @@ foreach leaf $leaves {
   set parent [[$buffer findITerm A] getNet]
   set name [$buffer getName]
   set parts [list [list $buffer [[$buffer findITerm Y] getNet] $pins]]
-  set done {}
   while {[llength $parts]} {
     lassign [lindex $parts 0] part_buffer part_net part_pins
     set parts [lrange $parts 1 end]
@@ -473,10 +471,34 @@ foreach sram [dict keys $srams] {
 estimate_parasitics -placement
 
 # PORT REGISTERS ON FEEDS OF THEIR OWN
-# The port registers held back before the tree are grouped by place, at most
-# 16 to a group within a 30 um square. Each group gets an inverter chain from
-# the root like a tile's, and delay buffers at the root end bring the group's
-# mean arrival to the mean of all registers on its clock.
+# A port register that the tree leaves more than RAST_PORT_WINDOW ps from the
+# registers' mean, late at SS or early at FF, leaves its leaf. The others stay,
+# since moving them all to the mean cost a gate enable path from
+# u_frame_sequencer.busy 114 ps at the tree stage. The registers that leave
+# are grouped by place, at most 16 to a group within a 30 um square, and each
+# group gets an inverter chain from the root like a tile's, with delay buffers
+# at the root end.
+set window $::env(RAST_PORT_WINDOW)
+set arrivals [register_arrivals]
+foreach port [dict keys $::port_clock_pins] {
+  set late_mean [mean [dict get $arrivals $port]]
+  set early_mean [mean [dict get $::early_arrivals $port]]
+  set moving {}
+  foreach pin [dict get $::port_clock_pins $port] {
+    set clock_pin [get_pins [[$pin getInst] getName]/CLK]
+    set late [expr {[get_property $clock_pin arrival_max_rise] - $late_mean}]
+    set early [expr {[get_property $clock_pin arrival_min_rise] - $early_mean}]
+    if {abs($late) > $window || abs($early) > $window} {
+      lappend moving $pin
+    }
+  }
+  foreach pin $moving {
+    $pin disconnect
+  }
+  puts "post cts: [llength $moving] of [llength [dict get $::port_clock_pins $port]] port registers of $port leave the tree"
+  dict set ::port_clock_pins $port $moving
+}
+
 set group_span [expr {30 * $dbu}]
 set group_size 16
 set port_groups {}

@@ -66,15 +66,15 @@ foreach inst [$block getInsts] {
 }
 puts "pre cts: [llength $::macro_clock_pins] macro clock pins held back"
 
-# PORT REGISTERS OFF THE TREE
+# PORT REGISTERS
 # Port budgets count from the registers' mean arrival, and the registers on
 # port paths must stay within 5% of the period of it. On the shared tree the
 # ungated ones at the foot of the spine hung from its longest branches, up to
-# 77 ps late at SS (r11). A tree of their own, built by the tree builder, was
-# no better, since an H-tree over a few groups spread down the spine left them
-# 230 ps apart. For each clock named in RAST_PORT_CLOCKS the ungated port
-# registers are therefore taken off the clock here and fed after the tree,
-# group by group, in the same way as the tiles (top_post_cts.tcl).
+# 77 ps late at SS (r11). The ungated port registers of each clock named in
+# RAST_PORT_CLOCKS are noted here, and those that the tree leaves too far from
+# the mean are fed apart after it (top_post_cts.tcl). A tree of their own, built
+# by the tree builder, was no better, since an H-tree over a few groups spread
+# down the spine left them 230 ps apart.
 set ::port_clock_pins {}
 if {[info exists ::env(RAST_PORT_CLOCKS)]} {
   source [file join [file dirname [info script]] port_registers.tcl]
@@ -90,11 +90,8 @@ if {[info exists ::env(RAST_PORT_CLOCKS)]} {
     if {![llength $pins]} {
       error "pre cts: no ungated port register on $port"
     }
-    foreach pin $pins {
-      $pin disconnect
-    }
     dict set ::port_clock_pins $port $pins
-    puts "pre cts: [llength $pins] ungated port registers of $port held back"
+    puts "pre cts: [llength $pins] ungated port registers of $port"
   }
 }
 
