@@ -383,8 +383,8 @@ at SS.
 
 The core clock has 59 ungated registers on port paths, mostly the row join's
 control and the status flags at the foot of the spine, where the tree's
-longest branches reach them late. Those that the tree leaves more than 25 ps
-from the registers' mean are taken off it. They are grouped by place, at most
+longest branches reach them late. Those that the tree clocks more than 25 ps
+after the registers' mean are taken off it. They are grouped by place, at most
 16 within a 30 um square, and each group is fed from the root like a tile. Its delay buffers set it where its late offset from the
 registers' mean at SS and its early offset at FF are equal and opposite, since
 buffers slow down more at SS than the wire-heavy tree. No leaf net of the tree

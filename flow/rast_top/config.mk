@@ -92,8 +92,8 @@ export HOLD_SLACK_MARGIN = 15
 export RAST_INPUT_HOLD_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RAST_FLOW)/scripts/top_pre_cts.tcl
-# The ungated registers on the core clock's port paths that the tree leaves
-# over 25 ps from the registers' mean are fed apart and held to it, and no
+# The ungated registers on the core clock's port paths that the tree clocks
+# over 25 ps after the registers' mean are fed apart and held to it, and no
 # leaf net spans more than 40 um (half perimeter), for clock slew at TT.
 export RAST_PORT_CLOCKS ?= clk
 export RAST_PORT_WINDOW ?= 25

@@ -471,13 +471,13 @@ foreach sram [dict keys $srams] {
 estimate_parasitics -placement
 
 # PORT REGISTERS ON FEEDS OF THEIR OWN
-# A port register that the tree leaves more than RAST_PORT_WINDOW ps from the
-# registers' mean, late at SS or early at FF, leaves its leaf. The others stay,
-# since moving them all to the mean cost a gate enable path from
-# u_frame_sequencer.busy 114 ps at the tree stage. The registers that leave
-# are grouped by place, at most 16 to a group within a 30 um square, and each
-# group gets an inverter chain from the root like a tile's, with delay buffers
-# at the root end.
+# A port register that the tree clocks more than RAST_PORT_WINDOW ps after the
+# registers' mean, at SS or at FF, leaves its leaf. The others stay, since
+# moving all of them to the mean delayed u_frame_sequencer.busy, and its path
+# to the command data gate's enable ended at -22.9 ps at global routing. The
+# registers that leave are grouped by place, at most 16 to a group within a
+# 30 um square, and each group gets an inverter chain from the root like a
+# tile's, with delay buffers at the root end.
 set window $::env(RAST_PORT_WINDOW)
 set arrivals [register_arrivals]
 foreach port [dict keys $::port_clock_pins] {
@@ -488,7 +488,7 @@ foreach port [dict keys $::port_clock_pins] {
     set clock_pin [get_pins [[$pin getInst] getName]/CLK]
     set late [expr {[get_property $clock_pin arrival_max_rise] - $late_mean}]
     set early [expr {[get_property $clock_pin arrival_min_rise] - $early_mean}]
-    if {abs($late) > $window || abs($early) > $window} {
+    if {$late > $window || $early > $window} {
       lappend moving $pin
     }
   }
@@ -532,6 +532,9 @@ foreach port [dict keys $::port_clock_pins] {
 # Mean late and early arrival of each group, less the same means over all
 # registers on its clock
 proc group_offsets {groups} {
+  # Stacked on one spot, the delay buffers read about 1 ps faster each than
+  # once they are legalized.
+  detailed_placement
   estimate_parasitics -placement
   set arrivals [register_arrivals]
   set result {}
