@@ -115,11 +115,10 @@ set line [format "clock slew: worst %.1f ps (%s), %d pins over 60 ps, %d over 50
 puts $report $line
 puts "clock report: $line"
 
-# SLACK AND HOLD BUFFERS
-set holds [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]]
-set line [format "slack: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d hold buffers" \
+# SLACK
+set line [format "slack: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $holds]
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 puts $report $line
 puts "clock report: $line"
 
