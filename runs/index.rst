@@ -195,3 +195,14 @@ a run reaches those stages. Records of the runs follow the table.
      -
      -
      -
+   * - `top port clock <top_port_clock.rst>`__
+     - top
+     - as r11
+     - tree stage and global routing from r11's placement
+     - -0.2 without, -17.6 with (tree stage); +0.3 without, -17.7 with, 3 endpoints (global routing)
+     - -0.00 without, -0.08 with (tree stage); 0.00 without, -0.05 with (global routing)
+     - -60.4 ps without, -11.5 ps with at FF (global routing); hold buffers 203 and 19 without (repair stopped), 4,070 and 725 with
+     - 0 without and with (global routing)
+     -
+     -
+     -
