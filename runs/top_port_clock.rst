@@ -174,9 +174,11 @@ endpoints at the foot of the spine:
    u_row_join.g_tile[5].u_slice_gate.u_icg/ENA  1194.9 1209.6  -14.7 (VIOLATED)
    u_row_join.row_count_q[9]$_SDFFE_PN0P_/D     1343.7 1350.3   -6.6 (VIOLATED)
 
-The row join's control registers captured these paths up to 89 ps late
-before, which gave them that much more time. The latest register in
-``win`` is also 144 ps after the mean at SS, against 96 ps in ``ref``. The
+All three start at ``row_ready``, whose budget counts from the mean arrival.
+``row_count_q`` was among the registers clocked up to 89 ps late before,
+which gave its paths that much more time. The slice gates' clock arrivals
+were not compared between the runs. The latest register in ``win`` is also
+144 ps after the mean at SS, against 96 ps in ``ref``. The
 leaf splitting put copies of ``clkbuf_leaf_140_clk_regs`` at the foot of the
 spine on ``wire15845``, a BUFx16f repair buffer 117 um above them, which then
 drove 14 loads, and the leaf's output came 176 ps after that buffer's. The
