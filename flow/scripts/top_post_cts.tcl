@@ -29,10 +29,97 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Arrivals of the registers on each clock, and the registers that a clock
-# reaches through clock buffers alone. Clock gates are not registers here.
+# LEAF SPAN
+# Leaf wires of 60 to 130 um, routed on the lower layers, gave up to 70 ps of
+# clock slew at TT (r11) against a limit of 60. Some leaf buffers of the gated
+# trees also sat 80 um from their registers. A leaf net that spans more than
+# RAST_CLOCK_LEAF_SPAN um (half perimeter, driver included) is split at the
+# median of its registers' longer side until every part fits, each part with
+# a copy of the leaf buffer driven from the same parent net, and each buffer
+# is placed at the centre of its registers. The tree builder's dummy loads
+# stay with the first part.
+proc pin_span {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [centre [$pin getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set leaf_span [expr {$::env(RAST_CLOCK_LEAF_SPAN) * $dbu}]
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"} {
+      lappend pins $iterm
+    } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+      set pins {}
+      break
+    }
+  }
+  if {[llength $pins] > 1} {
+    lassign [pin_span [concat $pins [list $driver]]] width height
+    if {$width + $height > $leaf_span} {
+      lappend leaves [list [$driver getInst] $pins]
+    }
+  }
+}
+
+set split_buffers 0
+foreach leaf $leaves {
+  lassign $leaf buffer pins
+  set parent [[$buffer findITerm A] getNet]
+  set name [$buffer getName]
+  set parts [list [list $buffer [[$buffer findITerm Y] getNet] $pins]]
+  while {[llength $parts]} {
+    lassign [lindex $parts 0] part_buffer part_net part_pins
+    set parts [lrange $parts 1 end]
+    lassign [pin_span $part_pins] width height cx cy
+    if {$width + $height <= $leaf_span || [llength $part_pins] < 2} {
+      $part_buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis [lmap pin $part_pins {list $pin {*}[centre [$pin getInst]]}]]
+    set half [expr {[llength $sorted] / 2}]
+    set kept [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set moved [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+    set copy [clock_buffer "${name}_split_$split_buffers" [$buffer getMaster] $cx $cy]
+    set copy_net [clock_net "[$part_net getName]_split_$split_buffers"]
+    incr split_buffers
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $copy_net
+    foreach pin $moved {
+      $pin disconnect
+      $pin connect $copy_net
+    }
+    lappend parts [list $part_buffer $part_net $kept] [list $copy $copy_net $moved]
+  }
+}
+puts "post cts: [llength $leaves] leaf nets over [expr {$leaf_span / $dbu}] um, $split_buffers more leaf buffers"
+estimate_parasitics -placement
+
+# Late arrivals of the registers on each clock (early ones in
+# ::early_arrivals), and the registers that a clock reaches through clock
+# buffers alone. Clock gates are not registers here.
 proc register_arrivals {} {
   set ::clock_leaves {}
+  set ::early_arrivals {}
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -45,6 +132,7 @@ proc register_arrivals {} {
     set port [any_clock_port [$iterm getNet]]
     if {$port ne ""} {
       dict lappend arrivals $port [get_property $pin arrival_max_rise]
+      dict lappend ::early_arrivals $port [get_property $pin arrival_min_rise]
     }
     if {[ungated_clock_port [$iterm getNet]] ne ""} {
       lassign [$inst getLocation] x y
@@ -381,6 +469,156 @@ foreach sram [dict keys $srams] {
     $sram [[dict get $entry best] getName] [dict get $entry error] [dict get $entry target]]
 }
 estimate_parasitics -placement
+
+# PORT REGISTERS ON FEEDS OF THEIR OWN
+# A port register that the tree clocks more than RAST_PORT_WINDOW ps after the
+# registers' mean, at SS or at FF, leaves its leaf. The others stay, since
+# moving all of them to the mean delayed u_frame_sequencer.busy, and its path
+# to the command data gate's enable ended at -22.9 ps at global routing. The
+# registers that leave are grouped by place, at most 16 to a group within a
+# 30 um square, and each group gets an inverter chain from the root like a
+# tile's, with delay buffers at the root end.
+set window $::env(RAST_PORT_WINDOW)
+set arrivals [register_arrivals]
+foreach port [dict keys $::port_clock_pins] {
+  set late_mean [mean [dict get $arrivals $port]]
+  set early_mean [mean [dict get $::early_arrivals $port]]
+  set moving {}
+  foreach pin [dict get $::port_clock_pins $port] {
+    set clock_pin [get_pins [[$pin getInst] getName]/CLK]
+    set late [expr {[get_property $clock_pin arrival_max_rise] - $late_mean}]
+    set early [expr {[get_property $clock_pin arrival_min_rise] - $early_mean}]
+    if {$late > $window || $early > $window} {
+      lappend moving $pin
+    }
+  }
+  foreach pin $moving {
+    $pin disconnect
+  }
+  puts "post cts: [llength $moving] of [llength [dict get $::port_clock_pins $port]] port registers of $port leave the tree"
+  dict set ::port_clock_pins $port $moving
+}
+
+set group_span [expr {30 * $dbu}]
+set group_size 16
+set port_groups {}
+foreach port [dict keys $::port_clock_pins] {
+  set pending {}
+  foreach pin [dict get $::port_clock_pins $port] {
+    lappend pending [list $pin {*}[centre [$pin getInst]]]
+  }
+  set pending [lsort -integer -index 2 [lsort -integer -index 1 $pending]]
+  set index 0
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] seed sx sy
+    set members {}
+    set rest {}
+    foreach entry $pending {
+      lassign $entry pin x y
+      if {[llength $members] < $group_size && abs($x - $sx) <= $group_span && $y - $sy <= $group_span} {
+        lappend members $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set pending $rest
+    set gx [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+    set gy [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / [llength $members]}]
+    dict set port_groups "${port}_$index" [dict create port $port x $gx y $gy pins [lmap entry $members {lindex $entry 0}]]
+    incr index
+  }
+}
+
+# Mean late and early arrival of each group, less the same means over all
+# registers on its clock
+proc group_offsets {groups} {
+  # Stacked on one spot, the delay buffers read about 1 ps faster each than
+  # once they are legalized.
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+  set result {}
+  dict for {name group} $groups {
+    set port [dict get $group port]
+    set pins [lmap pin [dict get $group pins] {get_pins [[$pin getInst] getName]/CLK}]
+    set late [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set early [mean [lmap pin $pins {get_property $pin arrival_min_rise}]]
+    dict set result $name [list [expr {$late - [mean [dict get $arrivals $port]]}] \
+      [expr {$early - [mean [dict get $::early_arrivals $port]]}]]
+  }
+  return $result
+}
+
+foreach name [dict keys $port_groups] {
+  set group [dict get $port_groups $name]
+  set root [dict get $roots [dict get $group port]]
+  set rx [dict get $root x]
+  set ry [dict get $root y]
+  set gx [dict get $group x]
+  set gy [dict get $group y]
+  set points [list [list $rx $ry] [list $spine_x $ry] [list $spine_x $gy] [list $gx $gy]]
+  set length [expr {abs($spine_x - $rx) + abs($gy - $ry) + abs($gx - $spine_x)}]
+  set stages [expr {max(1, int(ceil(double($length) / $feed_step))) | 1}]
+  for {set index 0} {$index <= $stages} {incr index} {
+    lassign [path_point $points [expr {$length * $index / double($stages)}]] x y
+    set inst [clock_buffer "clkbuf_port_${index}_$name" $feed_master $x $y]
+    if {$index == 0} {
+      set first [$inst findITerm A]
+    } else {
+      [$inst findITerm A] connect $net
+    }
+    set net [clock_net "clknet_port_${index}_$name"]
+    [$inst findITerm Y] connect $net
+  }
+  foreach pin [dict get $group pins] {
+    $pin connect $net
+  }
+  dict set port_groups $name first $first
+  dict set port_groups $name stages [expr {$stages + 1}]
+  dict set port_groups $name pads [set_pads "port_$name" {} [dict get $root net] [list $first] \
+    1 $pad_master $rx $ry]
+}
+set single [group_offsets $port_groups]
+foreach name [dict keys $port_groups] {
+  set root [dict get $roots [dict get $port_groups $name port]]
+  dict set port_groups $name pads [set_pads "port_$name" [dict get $port_groups $name pads] [dict get $root net] \
+    [list [dict get $port_groups $name first]] $trial $pad_master [dict get $root x] [dict get $root y]]
+}
+set current [group_offsets $port_groups]
+foreach name [dict keys $port_groups] {
+  lassign [dict get $single $name] late_one early_one
+  lassign [dict get $current $name] late early
+  dict set port_groups $name step [expr {max(($late - $late_one + $early - $early_one) / double($trial - 1), 5.0)}]
+  dict set port_groups $name count $trial
+}
+
+# The delay buffers slow down more from FF to SS than the tree, whose wires
+# take a larger share of its delay. Each group is therefore set where its late
+# offset at SS and its early offset at FF are equal and opposite.
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  dict for {name group} $port_groups {
+    lassign [dict get $current $name] late early
+    set count [expr {max(0, [dict get $group count] - int(round(($late + $early) / [dict get $group step])))}]
+    if {$count == [dict get $group count]} {
+      continue
+    }
+    set root [dict get $roots [dict get $group port]]
+    dict set port_groups $name pads [set_pads "port_$name" [dict get $group pads] [dict get $root net] \
+      [list [dict get $group first]] $count $pad_master [dict get $root x] [dict get $root y]]
+    dict set port_groups $name count $count
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+  set current [group_offsets $port_groups]
+}
+dict for {name group} $port_groups {
+  puts [format "post cts: port group %s, %d registers at (%.0f, %.0f) um, %d inverters and %d delay buffers, %+.1f ps late and %+.1f early from the registers' mean" \
+    $name [llength [dict get $group pins]] [expr {[dict get $group x] / double($dbu)}] [expr {[dict get $group y] / double($dbu)}] \
+    [dict get $group stages] [dict get $group count] {*}[dict get $current $name]]
+}
 
 # SUPPLY PINS
 # The tree's buffers and the feeds built above are not yet on the supply nets,
