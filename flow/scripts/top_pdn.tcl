@@ -74,8 +74,15 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 # SRAMS
 # The SRAM's supply pins are M4 bars across the macro, reached by M5 straps
 # over it and joined to the M6 straps of the spine.
+# The halo clears the spine's M5 straps off the SRAM. pdngen ends them a
+# spacing outside it, so with the rows' full halo they stopped short of the
+# outer rail of the row next to the SRAM's south or north edge, and that rail
+# ran 27 um on M1 and M2 alone. North and south, the halo is one row less.
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set sram_halo_x $::env(MACRO_ROWS_HALO_X)
+set sram_halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - $row_height}]
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -orient {R0 MY} \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
