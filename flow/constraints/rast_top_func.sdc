@@ -63,6 +63,14 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_max_fanout 32 [current_design]
 }
 
+# repair_design applies SLEW_MARGIN to a limit stated here, not to the cells'
+# own limits in Liberty. Without this line the repair at global route left an
+# INVx1 at 0.269 ns (0.384 ns once extracted), so the flow states the 0.32 ns
+# limit.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_transition 320 [current_design]
+}
+
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers once the tree is
 # built.

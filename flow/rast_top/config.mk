@@ -78,7 +78,8 @@ export PLACE_DENSITY = 0.60
 
 # REPAIR MARGINS
 # Slew is repaired to 80% of the limit, since routed wires came out longer
-# than the placement's estimate (0.466 ns against 0.32 in r09).
+# than the placement's estimate (0.466 ns against 0.32 in r09). The margin
+# takes effect only with the limit stated in the flow's constraints.
 export SLEW_MARGIN = 20
 
 # CLOCK TREE AND REPAIR
