@@ -91,15 +91,18 @@ connects to M9 only.
 The static drop allowed on each rail is 3% of the supply, shared between the
 levels because their drops add:
 
-=======  ======  =======================  =============
+=======  ======  =======================  ===================================
 level    share   drop                     run
-=======  ======  =======================  =============
+=======  ======  =======================  ===================================
 tile     1.0%    0.46% (2.9 mV)           r09
-top      2.0%    1.19% (7.5 mV)           r09, estimate
-=======  ======  =======================  =============
+top      2.0%    1.36% (8.6 mV)           r11 with the grid rebuilt, estimate
+=======  ======  =======================  ===================================
 
 The top's figure takes each SRAM at 5 mW, an estimate from its abstract
-model, and the tiles at their own sign-off power (19.2 mW each in r09).
+model, and the tiles at their own sign-off power (19.1 mW each in r11). It is
+the drop on VSS of r11's routed top with its grid rebuilt by the current
+script; r11 as built read 2.97%, with one rail beside an SRAM cut off from the
+straps.
 Sign-off feeds the top's grid at its M9 straps, so the two shares cover the
 macro from its M9 pins down, and the chip's drop up to those pins is the
 chip's own.

@@ -504,7 +504,9 @@ reserved M7                           one third of the tracks, in bands of at mo
 The tiles route M1 to M6 with supply pins on M6. The top routes M1 to M7, with
 M5 and M6 straps in the spine, M7 straps between the reserved bands so that no
 point of a tile's M6 grid is more than 5 um from an M7 via, and an M8 and M9
-mesh with the supply pins on M9. The reserved M7 bands are routing
+mesh with the supply pins on M9. North and south of each SRAM the SRAM
+grid's halo is one row less than the rows' halo, so that the spine's M5 straps
+cross both rails of the last row beside the SRAM. The reserved M7 bands are routing
 obstructions while the block itself is routed. The abstract delivered to the
 chip must leave those bands free of M7 obstructions, so that the chip's router
 can use them for the other stripes' row buses.

@@ -78,6 +78,8 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 # spacing outside it, so with the rows' full halo they stopped short of the
 # outer rail of the row next to the SRAM's south or north edge, and that rail
 # ran 27 um on M1 and M2 alone. North and south, the halo is one row less.
+# Where a strap then ends partly on an M6 strap, pdngen leaves that via out
+# with PDN-0110 (eight at the south edges of u_sram_0 and u_sram_4).
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set sram_halo_x $::env(MACRO_ROWS_HALO_X)
 set sram_halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - $row_height}]
