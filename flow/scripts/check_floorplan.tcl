@@ -13,6 +13,7 @@ set reserved_share [expr {1.0 / 3}]
 set reserved_share_tolerance 0.01
 set max_band_width 8.0
 set max_via_distance 5.0
+set max_rail_distance 5.4
 set max_channel 12.0
 
 set failures 0
@@ -474,6 +475,54 @@ if {$design eq "rast_top"} {
         [format "M7 vias: every point of tile %d is within %.2f um of a %s via, at most %.1f" \
           $index [microns $farthest] $name $max_via_distance]
     }
+  }
+
+  # Rail vias: every point of the spine's M2 rails within a strap pitch of a
+  # via up to M3
+  foreach name {VDD VSS} {
+    set rails {}
+    set vias {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+          if {[[$via getBottomLayer] getName] eq "M2"} {
+            dict lappend vias [expr {([$wire yMin] + [$wire yMax]) / 2}] [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          }
+        } elseif {[[$wire getTechLayer] getName] eq "M2"} {
+          lappend rails [list [$wire xMin] [$wire xMax] [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+        }
+      }
+    }
+    set farthest 0
+    set where ""
+    foreach rail $rails {
+      lassign $rail west east y
+      set positions {}
+      if {[dict exists $vias $y]} {
+        foreach x [dict get $vias $y] {
+          if {$x >= $west && $x <= $east} {
+            lappend positions $x
+          }
+        }
+      }
+      set positions [lsort -integer $positions]
+      if {[llength $positions] == 0} {
+        set distance [expr {$east - $west}]
+      } else {
+        set distance [expr {max([lindex $positions 0] - $west, $east - [lindex $positions end])}]
+        foreach left [lrange $positions 0 end-1] right [lrange $positions 1 end] {
+          set distance [expr {max($distance, ($right - $left) / 2)}]
+        }
+      }
+      if {$distance > $farthest} {
+        set farthest $distance
+        set where [format "(rail at y = %.3f um)" [microns $y]]
+      }
+    }
+    check [expr {[llength $rails] > 0 && [microns $farthest] <= $max_rail_distance}] \
+      [format "rail vias: every point of %d %s rails is within %.2f um of a via, at most %.1f %s" \
+        [llength $rails] $name [microns $farthest] $max_rail_distance $where]
   }
 
   # Tile chains reach the top's ports
