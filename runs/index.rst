@@ -206,3 +206,14 @@ a run reaches those stages. Records of the runs follow the table.
      -
      -
      -
+   * - `top drop, slew and write data <top_drop_slew_write_data.rst>`__
+     - top
+     - as r09
+     - r11's routed top with its grid rebuilt (sign-off's power and ir); the flow from r11's global placement to global routing
+     - r11 -6.7 at global routing; +0.06 with the slew limit (estimates)
+     -
+     - +10.1 ps at FF with the slew limit (global routing)
+     - none
+     -
+     -
+     - drop on VSS 2.97 to 1.36% (estimate)

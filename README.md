@@ -85,7 +85,7 @@ its timing, power and drop are estimates.
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
 | the same after Vt recovery | per level | tile 12.9% and 66.2%, top's own 1.7% and 75.5%; met | [Vt recovery on r09](runs/vt_recovery_r09.rst) |
 | leakage after Vt recovery, without losing slack | | tile -13.6% at SS (1181.6 to 1021.4 uW), top's own -20.9% (603.0 to 477.1 uW, estimate); no mode's worst slack lower | [Vt recovery on r09](runs/vt_recovery_r09.rst), [doc/vt_mix.rst](doc/vt_mix.rst) |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.50%; top 2.97% on VSS (estimate), missed | r11 sign-off |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.50%; top 2.97% on VSS (estimate), missed, and 1.36% with the grid rebuilt by the current script (estimate) | r11 sign-off, [drop, slew and write data](runs/top_drop_slew_write_data.rst) |
 
 ## Using it
 
@@ -122,10 +122,10 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 
 Misses that stand are listed in `signoff/pending`, each with its figure and
 run: setup at both levels, the tile's input hold, slew on two pins of the top,
-port register skew at both levels, the top's clock slew and its static drop on
-VSS, the tile's scan chains of 1,064 flops, flat timing, the top's timing view
-against its netlist, and reloads during replay. In r11 the `rtl` check pairs
-every register, including the two multiplier row bits that r09's run left
+port register skew at both levels, the top's clock slew, the tile's scan
+chains of 1,064 flops, flat timing, the top's timing view against its
+netlist, and reloads during replay. In r11 the `rtl` check pairs every
+register, including the two multiplier row bits that r09's run left
 unpaired ([multiplier rows](runs/multiplier_pairing.rst)); `make
 check-multiplier` still compares that data path with the RTL.
 
@@ -139,6 +139,14 @@ from -63.6 to -47.5 ps on r10's placement and is in the flow, not yet routed.
 So are both flows' input hold margins and the Vt recovery stage. The top's
 status flags at the foot of the spine are clocked 77 ps after the mean, and
 moving their clock cells within the built tree did not converge (r11 record).
+r11's drop on VSS came from rails at the SRAMs' north and south edges that
+the spine's M5 straps stopped short of, one of them under three clock
+buffers. The grid script now reaches them, and r11's database with the grid
+rebuilt reads 1.36%. The flow now also states the slew limit, so that its
+slew margin takes effect; from r11's placement that cleared both slew pins at
+global routing (not yet routed). The top's write-data setup comes from the
+west SRAMs' multiplexer gates, placed up to 60 um from their pins
+([record](runs/top_drop_slew_write_data.rst)).
 The top's placement overlapped the tile's routing against r09's tile abstract,
 so its layout holds another tile LEF than the delivered one, and `macros`
 fails on the obstruction rectangles.
