@@ -65,9 +65,10 @@ flow-tile-final: flow-tile-place
 # Each timing view is written in a session of its own corner, so that the fast
 # view does not get the slow corner's clock-to-output. The views come from the
 # routed tile with its extracted parasitics. The abstract's obstructions take
-# one fixed box, which holds every route's own, so that a top placed against
-# an earlier abstract matches the final one.
-TILE_OBS_BOX = 1.08 0.409 124.902 124.601
+# one fixed box, so that a top placed against an earlier abstract matches the
+# final one: the die's full height, and from the core's west edge, since only
+# the pins lie west of it.
+TILE_OBS_BOX = 1.08 0 124.902 125.01
 LEF_OBSTRUCTION = python3 $(FLOW_DIR)/scripts/lef_obstruction.py
 
 flow-tile-abstract: flow-tile-final
