@@ -151,6 +151,17 @@ a run reaches those stages. Records of the runs follow the table.
      - tile 0 after routing, sign-off DRC and LVS pass; top 13,231 to 0, DRC and LVS pass
      - tile 71,675 placed with fill and taps; top 51,492 placed
      - dies as r07 (frozen)
+   * - `r12 <r12_routed_both_levels.rst>`__
+     - tile, top
+     - prep stage's partial select last (98c7495)
+     - the current flow at both levels (useful skew at the tile's gates, input hold margins, Vt stage, the top's port feeds, leaf split, SRAM grid halo and slew limit); the top's early stages on the placed tile's views; tile sign-off in full, ECO on a copy
+     - tile -23.5 placed, -78.7 at global route, -54.6 signed off; top +10.6 placed, +0.1 at global route
+     - tile -3.10 signed off
+     - tile met signed off (+0.6 ps shift, +6.5 ps func at FF)
+     - none
+     - tile 0 after routing, sign-off DRC and LVS pass
+     - tile 73,358 placed with fill and taps
+     - dies as r07 (frozen)
    * - `ECO on r11 <eco_r11.rst>`__
      - tile, top
      - as r11

@@ -7,18 +7,18 @@ rast_tile,bench_load_cycles_ascending,7540
 rast_tile,bench_load_cycles_descending,6892
 rast_tile,bench_load_start_cycles_ascending,9452
 rast_tile,bench_load_start_cycles_descending,9469
-rast_tile,cell_area_um2,10191
+rast_tile,cell_area_um2,10336.9
 rast_tile,core_area_um2,15078.9
 rast_tile,die_area_um2,15614
-rast_tile,excepted_endpoints,0
-rast_tile,exceptions,2
-rast_tile,hold_slack_ns,-0.000708
+rast_tile,excepted_endpoints,8
+rast_tile,exceptions,5
+rast_tile,hold_slack_ns,0.000615
 rast_tile,period_ns,0.8889
-rast_tile,power_mw,19.144
-rast_tile,setup_slack_ns,-0.045549
-rast_tile,synth_cells,60985
-rast_tile,timed_endpoints,51554
-rast_tile,wire_length_um,348811
+rast_tile,power_mw,19.0835
+rast_tile,setup_slack_ns,-0.054585
+rast_tile,synth_cells,61687
+rast_tile,timed_endpoints,34440
+rast_tile,wire_length_um,351384
 rast_top,bench_frame_cycles,28800
 rast_top,bench_frame_end_ns,46191
 rast_top,bench_frame_start_ns,20535

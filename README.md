@@ -25,8 +25,7 @@ drop are open, as the table and `signoff/pending` show.
 ## RTL freeze
 
 The RTL is frozen at commit `eb3af77`. A later RTL change needs a reason from
-a report, a review or a failing test. Two have been made since, and r09's top
-has both:
+a report, a review or a failing test. Three have been made since:
 
 - Each feeder compares against its own register of the new word's start row
   (`d651387`), because the binner's word bus crossed the die into the compare
@@ -35,9 +34,15 @@ has both:
 - The warp's vertex target register keeps its binary code (`761825e`).
   Synthesis had recoded it one-hot as a state machine, and the sign-off `rtl`
   check then found 259 warp registers without a matching next state (r08).
+- The tile's prep stage forms the x of both word kinds side by side and lets
+  the partial flag choose last (`98c7495`), because the flag's 109 loads sat
+  ahead of the offset subtraction and missed setup by 45.5 ps on 101
+  endpoints in r11's sign-off. The module was proved equal to the previous
+  one (Yosys `equiv_induct`), and r12's sign-off has no path from that flag
+  among its misses.
 
-The tile's RTL has not changed since the freeze. The outlines that the 58% starting
-utilization of the tile gives (tile r07 to r09, top r09):
+The outlines that the 58% starting utilization of the tile gives (tile r07
+to r09, top r09) are fixed in the flow:
 
 | level | core | die | die area |
 |---|---|---|---|
@@ -57,35 +62,35 @@ its timing, power and drop are estimates.
 |---|---|---|---|
 | frame time, full table (`FIGURE frame_cycles`) | 28,800 cycles | 28,800 | r04, `+test=workload`, again in r09's sign-off |
 | frame packet to last row (`FIGURE frame_total_cycles`) | 35,156 cycles | 28,845 | r04, again in r09's sign-off |
-| bin read to tile input register | 5 cycles | 3 | `make check-latency`, r11 |
-| last entry of a row to `row_valid` | 9 cycles | 9, at every row | `make check-latency`, r11 |
+| bin read to tile input register | 5 cycles | 3 | `make check-latency`, r12 |
+| last entry of a row to `row_valid` | 9 cycles | 9, at every row | `make check-latency`, r12 |
 | line and branch coverage | 90% | top 99.2% lines, 98.5% branches; tile alone passes | `make bench`, r09 sign-off |
-| tile cells at `AET_DEPTH` 16 | corrected plan about 61,000; size check at most 78,000 (1.5 times 52,000) | 60,985, met | r07 to r09 |
+| tile cells at `AET_DEPTH` 16 | corrected plan about 61,000; size check at most 78,000 (1.5 times 52,000) | 61,687, met (60,985 before the prep stage's two added subtractors) | r12 (r07 to r11 before) |
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
 | placed setup at SS, ideal clocks | within about 5% of the period | tile -17.5 ps (r10), top +21.6 ps (r11) | r10, r11 |
-| setup slack at SS, tile | met | -45.5 ps (240 endpoints, TNS -4.39 ns), missed | r11 sign-off |
+| setup slack at SS, tile | met | -54.6 ps (182 endpoints, TNS -3.10 ns; r11 -45.5 ps, 240, -4.39 ns), missed | r12 sign-off |
 | setup slack at SS, top | met | -31.9 ps (4 endpoints into one SRAM's write data, TNS -0.06 ns), missed | r11 sign-off (estimate) |
-| hold slack, tile | met | -0.7 ps at FF on two inputs, missed | r11 sign-off |
+| hold slack, tile | met | +0.6 ps (shift, FF), +6.5 ps (func, FF), met | r12 sign-off |
 | hold slack, top | met | +0.2 ps at FF, met | r11 sign-off (estimate) |
 | flat timing across both levels | met | func SS setup -45.5 ps (inside the tiles); FF hold -14.6 ps in func and shift (the top's configuration registers into tile 6's inputs, which the top's sign-off reads at +0.2 ps through the views); shift SS met | r11 with the scan modes' constraints, `make check-flat-timing` |
 | slew at the register and gate pins | 0.32 ns | tile met; top 0.384 ns on 2 pins (r09: 74), missed | r11 sign-off |
 | scan enable slew at placement | | tile 144.6 ps, top 136.3 ps (302.4 and 208.1 ps before) | r10 |
-| port register skew | 44.4 ps | tile 45.3 ps, top 76.8 ps, missed | r11 sign-off |
+| port register skew | 44.4 ps | tile 40.4 ps, met (r12); top 76.8 ps, missed (r11) | r12 and r11 sign-off |
 | clock slew at TT | 60 ps | tile met; top 70.3 ps on 29 pins, missed | r11 sign-off |
 | scan chains | about 1,000 flops each | top 942 and 943 (core), 525 and 526 (fabric); tile 1,063 and 1,064, over | r09 |
-| scan shift through every chain | every chain | tile 8 of 8, top 74 of 74 (tiles linked), on the routed netlists | r11, `make check-scan-tile`, `check-scan-top` |
+| scan shift through every chain | every chain | tile 8 of 8 (r12), top 74 of 74 (r11, tiles linked), on the routed netlists | `make check-scan-tile` r12, `check-scan-top` r11 |
 | tile starting utilization | 58% | 57.9% at the floorplan, in the frozen outline | r11, `make check-floorplan-final` |
 | channels between tiles | at most 12 um | 2.19 um | r07 to r09 |
 | reserved M7 | one third, bands of at most about 8 um | 0.333, no signal wire in the bands | r11, `make check-floorplan-final` |
 | global routing overflow | none | none at either level | r11 |
 | detailed routing | no violations | none at either level (top: 13,231 to 0) | r11 |
 | DRC and LVS | no class beyond a stock block's | both pass at both levels (the top's deck on 344 of its 1,716 windows) | r11 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r11 sign-off); top 26 of 30 and 18 of 20 (r09) | `make bench`, [tile mutants](runs/tile_mutants.rst) |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off); top 26 of 30 and 18 of 20 (r09) | `make bench`, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
 | the same after Vt recovery | per level | tile 12.9% and 66.2%, top's own 1.7% and 75.5%; met | [Vt recovery on r09](runs/vt_recovery_r09.rst) |
-| leakage after Vt recovery, without losing slack | | tile -13.6% at SS (1181.6 to 1021.4 uW), top's own -20.9% (603.0 to 477.1 uW, estimate); no mode's worst slack lower | [Vt recovery on r09](runs/vt_recovery_r09.rst), [doc/vt_mix.rst](doc/vt_mix.rst) |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.50%; top 2.97% on VSS (estimate), missed, and 1.36% with the grid rebuilt by the current script (estimate) | r11 sign-off, [drop, slew and write data](runs/top_drop_slew_write_data.rst) |
+| leakage after Vt recovery, without losing slack | | tile -13.9% at SS (1,171.5 to 1,008.3 uW) in the build, no mode's worst slack lower (r12); top's own -20.9% (603.0 to 477.1 uW, estimate, on a copy of r09) | [r12](runs/r12_routed_both_levels.rst), [Vt recovery on r09](runs/vt_recovery_r09.rst), [doc/vt_mix.rst](doc/vt_mix.rst) |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.44% (r12); top 2.97% on VSS (r11, estimate), missed, and 1.36% with the grid rebuilt by the current script (estimate) | r12 and r11 sign-off, [drop, slew and write data](runs/top_drop_slew_write_data.rst) |
 
 ## Using it
 
