@@ -124,8 +124,65 @@ stage                              time         result
 synthesis to placement             12 min       +10.6 ps placed
 tree, port feeds, leaf split       10.5 min     38 of 59 port registers on feeds, 34 leaf nets split (51 buffers), 3,929 hold endpoints before repair, 2,468 hold buffers, setup +1.9 ps
 global route and repair            15.5 min     setup +0.1 ps, 710 hold buffers, no overflow
-detailed route (10 threads)
+detailed route (10 threads)        58.5 min     9,220 violations after the first pass, 0 after the sixth, peak 25.5 GB
+fill                               0.5 min
 =================================  ===========  ===========================================
+
+The Vt stage's first session times the filled database as sign-off times it
+(both corners' extraction, the func mode's constraints). It reads setup at SS
+-21.9 ps (TNS -0.23 ns) and hold at FF -6.6 ps (TNS -0.05 ns, 22 endpoints):
+
+.. code-block:: text
+
+   u_feeder_1.placed$_SDFFE_PN1P_/D       -21.92 (launched at 540 ps, captured at 466 ps)
+   u_binner.last_row_q[54]$_SDFFE_PN0P_/D -12.90
+   u_front_end.u_command.cmd_data[96]/D    -6.62 at FF (launched at 301 ps, captured at 384 ps)
+
+Both come from skew between groups of registers. The command data registers
+were r11's clock slew offenders, and their split leaf nets now clock them
+84 ps after the splitter's registers that feed them, which the tree stage's
+hold repair, on its estimate, did not see. The feeders' placed flags capture
+74 ps before the feed data that launches into them. r11's write data paths
+into the SRAM are not among the misses.
+
+Timeline
+--------
+
+======================================  ========  ========  =======
+stage                                   start     time      threads
+======================================  ========  ========  =======
+tile synthesis to placement             03:18     18 min    10
+tile tree                               03:36     27.5 min  10
+tile global route                       04:04     41 min    10
+tile early views                        04:48     2 min     2
+tile detailed route                     04:45     82.5 min  10
+top synthesis to placement (first box)  05:40     13 min    4
+tile fill, Vt stage, final report       06:07     31.5 min  2 to 10
+tile Vt check, views                    06:39     11.5 min  2
+top early stages again (full box)       06:55     13 min    10
+tile sign-off                           06:55     60 min    4
+top tree                                07:12     10.5 min  10
+top global route                        07:22     15.5 min  10
+top detailed route                      07:38     58.5 min  10
+top fill, Vt stage                      08:36
+======================================  ========  ========  =======
+
+With the top's early stages beside the tile's routing, the top's critical
+path after the tile's views was 1 h 25 min to fill, then its Vt stage, final
+report and sign-off. The tile's own 3 h 32 min to its views holds 69 minutes
+of repair at the tree and global route and 26 minutes of Vt recovery.
+
+Tried, not taken
+----------------
+
+On r12's placement, a tree step that removes the tree builder's delay buffers
+and gives each gated group a buffer chain up to one common target put the
+groups' means within 14 ps and halved the hold buffers at the tree (5,367 to
+2,590), but global routing then read -93.3 ps against -78.7 ps, because the
+worst path's skew lies between leaves inside the left edge's gates, which
+the groups' means do not show (``tile_tree.rst``). The same placement without
+the useful-skew step was started at the tree and stopped with the session,
+before global routing.
 
 Not run
 -------

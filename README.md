@@ -15,12 +15,14 @@ transfer.
 The picture is the flow's own final routing image (OpenROAD-flow-scripts'
 final report) of run r11, copied as it was written.
 
-The design is not signed off. Its RTL is frozen (below). r11 took both levels
-to GDS with the flow's closure steps and through `signoff run` and the
-project's own checks, started by hand so that the top overlapped the tile,
-which is not yet a clean `make signoff`. Neither level passes: setup (tile
--45.5 ps, top -31.9 ps), port register skew, the top's clock slew and static
-drop are open, as the table and `signoff/pending` show.
+The design is not signed off. Its RTL is frozen (below). r12 built both
+levels from the current RTL and flow, with the stages started by hand, which
+is not yet one clean `make signoff`. The tile's sign-off leaves setup as its
+only miss (-54.6 ps on 182 endpoints, set mostly by clock skew between gated
+groups); its hold and port register skew now pass. The top was routed clean on
+the r12 tile's views and timed by the flow (setup -21.9 ps, hold -6.6 ps), and
+its sign-off has not run on r12, so its rows in the table are r11's, as the
+table and `signoff/pending` show.
 
 ## RTL freeze
 
@@ -52,9 +54,9 @@ to r09, top r09) are fixed in the flow:
 ## Targets and results
 
 Figures come from the runs in [runs/index.rst](runs/index.rst), named in each
-row. Cycle counts come from simulation of the RTL. Sign-off figures (r11) are
-from `signoff run` on the routed, extracted levels (the tile in full, the top
-without its bench, coverage and mutants, whose RTL is r09's). The top's
+row. Cycle counts come from simulation of the RTL. Sign-off figures are from
+`signoff run` on the routed, extracted levels: the tile's from r12 in full, the
+top's from r11 without its bench, coverage and mutants, whose RTL is r09's. The top's
 figures rest on the tile's timing views and the SRAM's typical-only model, so
 its timing, power and drop are estimates.
 
@@ -67,7 +69,7 @@ its timing, power and drop are estimates.
 | line and branch coverage | 90% | top 99.2% lines, 98.5% branches; tile alone passes | `make bench`, r09 sign-off |
 | tile cells at `AET_DEPTH` 16 | corrected plan about 61,000; size check at most 78,000 (1.5 times 52,000) | 61,687, met (60,985 before the prep stage's two added subtractors) | r12 (r07 to r11 before) |
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
-| placed setup at SS, ideal clocks | within about 5% of the period | tile -17.5 ps (r10), top +21.6 ps (r11) | r10, r11 |
+| placed setup at SS, ideal clocks | within about 5% of the period | tile -23.5 ps, top +10.6 ps | r12 |
 | setup slack at SS, tile | met | -54.6 ps (182 endpoints, TNS -3.10 ns; r11 -45.5 ps, 240, -4.39 ns), missed | r12 sign-off |
 | setup slack at SS, top | met | -31.9 ps (4 endpoints into one SRAM's write data, TNS -0.06 ns), missed | r11 sign-off (estimate) |
 | hold slack, tile | met | +0.6 ps (shift, FF), +6.5 ps (func, FF), met | r12 sign-off |
@@ -82,9 +84,9 @@ its timing, power and drop are estimates.
 | tile starting utilization | 58% | 57.9% at the floorplan, in the frozen outline | r11, `make check-floorplan-final` |
 | channels between tiles | at most 12 um | 2.19 um | r07 to r09 |
 | reserved M7 | one third, bands of at most about 8 um | 0.333, no signal wire in the bands | r11, `make check-floorplan-final` |
-| global routing overflow | none | none at either level | r11 |
-| detailed routing | no violations | none at either level (top: 13,231 to 0) | r11 |
-| DRC and LVS | no class beyond a stock block's | both pass at both levels (the top's deck on 344 of its 1,716 windows) | r11 sign-off |
+| global routing overflow | none | none at either level | r12 |
+| detailed routing | no violations | none at either level (top: 9,220 to 0 in 58 min, tile in 82 min) | r12 |
+| DRC and LVS | no class beyond a stock block's | tile both pass (r12); top both pass (r11, the deck on 344 of its 1,716 windows) | r12 and r11 sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off); top 26 of 30 and 18 of 20 (r09) | `make bench`, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
@@ -126,42 +128,46 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 ## Open items
 
 Misses that stand are listed in `signoff/pending`, each with its figure and
-run: setup at both levels, the tile's input hold, slew on two pins of the top,
-port register skew at both levels, the top's clock slew, the tile's scan
-chains of 1,064 flops, flat timing, the top's timing view against its
-netlist, and reloads during replay. In r11 the `rtl` check pairs every
-register, including the two multiplier row bits that r09's run left
-unpaired ([multiplier rows](runs/multiplier_pairing.rst)); `make
-check-multiplier` still compares that data path with the RTL.
+run: setup at both levels, slew on two pins of the top, the top's port
+register skew and clock slew (r11), the tile's scan chains of 1,064 flops,
+flat timing, the top's timing view against its netlist, and reloads during
+replay. `make check-multiplier` still compares the multiplier's data path with
+the RTL ([multiplier rows](runs/multiplier_pairing.rst)).
 
-r11 ([record](runs/r11_routed_closure_steps.rst)) routed r10's steps. The
-tile's setup misses fall in a few classes: the feed register's `partial` bit
-into the staging payload and prep, the columns' edge states into `code_q`
-(launched 93 ps after capture, on another clock gate's branch), the table
-into the right edge, and the edge's end areas. A useful-skew step at the
-tile's clock gates ([gate skew](runs/tile_gate_skew.rst)) took global route
-from -63.6 to -47.5 ps on r10's placement and is in the flow, not yet routed.
-So are both flows' input hold margins and the Vt recovery stage. The top's
-status flags at the foot of the spine are clocked 77 ps after the mean, and
-moving their clock cells within the built tree did not converge (r11 record).
-r11's drop on VSS came from rails at the SRAMs' north and south edges that
-the spine's M5 straps stopped short of, one of them under three clock
-buffers. The grid script now reaches them, and r11's database with the grid
-rebuilt reads 1.36%. The flow now also states the slew limit, so that its
-slew margin takes effect; from r11's placement that cleared both slew pins at
-global routing (not yet routed). The top's write-data setup comes from the
-west SRAMs' multiplexer gates, placed up to 60 um from their pins
-([record](runs/top_drop_slew_write_data.rst)).
-The top's placement overlapped the tile's routing against r09's tile abstract,
-so its layout holds another tile LEF than the delivered one, and `macros`
-fails on the obstruction rectangles.
+r12 ([record](runs/r12_routed_both_levels.rst)) moved the prep stage's
+partial select behind its subtraction, which removed r11's largest class of
+tile misses, and built the useful-skew step, the input hold margins and the Vt
+stage into a routed tile for the first time. The tile's misses that remain
+are set by clock skew between gated groups: the left edge's final registers
+are launched 96 ps after the columns capture them. The skew step chose its
+delays on the flow's estimate of the clock wires at the tree, which reads the
+gated groups up to 61 ps later than global routing does, and a step that
+aligned every group's mean to one target tightened the spread but lost setup
+at global routing ([tile tree](runs/tile_tree.rst), not in the flow). The ECO
+stage after routing ([doc/eco.rst](doc/eco.rst)) repairs the routed tile from
+-54.9 to -46.7 ps before routing, but its detailed route costs about a first
+route, so the build leaves it out unless `ECO_ROUNDS` is set.
 
-`make signoff` took 4 h 6 min on 10 flow threads with the tile's stages
-already built (r09). r11's stages give a clean build of about 3 hours for the
-tile (its tree and global route mostly repair, 22 and 38 minutes), 1 h 32 min
-for the top after the tile's views, and the top's sign-off after that (28
-minutes without DRC on 6 cores, and DRC in 1 h 55 min on 4 cores beside it); the
-budget is 6 hours.
+At the top, the late port registers now hang on feeds of their own and long
+leaf nets are split ([top port clock](runs/top_port_clock.rst)), the SRAM
+grid's halo lets the spine's straps reach the rails at the SRAMs' edges
+(r11's drop on VSS 2.97% read 1.36% with the grid rebuilt), and the flow
+states the slew limit so that its margin applies ([drop, slew and write
+data](runs/top_drop_slew_write_data.rst)). Routed on the r12 tile's views, the
+top's own timing reads setup -21.9 ps into the feeders' placed flags and the
+binner's last rows and hold -6.6 ps at FF on the command data registers, both
+from skew between groups that the new feeds and split leaves moved. The
+tile's abstract now takes one fixed obstruction box, so the top's synthesis,
+floorplan and placement run on the placed tile's views beside the tile's
+routing, and its layout holds the delivered abstract.
+
+r12's stages took 3 h 32 min for the tile from synthesis to its views (10
+route threads), 12 min for the top's early stages beside it, and 1 h 25 min
+for the top's tree, routes and fill once the tile's views were written; the
+tile's sign-off took 60 min on 4 cores. With the top's Vt stage, final report
+and sign-off after that, one clean build does not yet fit the 6 hours: the
+tile's tree and global route are mostly repair, and both detailed routes take
+about an hour.
 
 The coverage bar is judged by the sign-off command's own coverage check, which
 `make bench` runs. Flat timing (`make check-flat-timing`) runs in OpenSTA's
