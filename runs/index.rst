@@ -155,11 +155,11 @@ a run reaches those stages. Records of the runs follow the table.
      - tile, top
      - prep stage's partial select last (98c7495)
      - the current flow at both levels (useful skew at the tile's gates, input hold margins, Vt stage, the top's port feeds, leaf split, SRAM grid halo and slew limit); the top's early stages on the placed tile's views; tile sign-off in full, ECO on a copy
-     - tile -23.5 placed, -78.7 at global route, -54.6 signed off; top +10.6 placed, +0.1 at global route
-     - tile -3.10 signed off
-     - tile met signed off (+0.6 ps shift, +6.5 ps func at FF)
+     - tile -23.5 placed, -78.7 at global route, -54.6 signed off; top +10.6 placed, +0.1 at global route, -22.0 signed off
+     - tile -3.10, top -0.23 signed off
+     - tile met signed off (+0.6 ps shift, +6.5 ps func at FF); top -8.6 ps at FF
      - none
-     - tile 0 after routing, sign-off DRC and LVS pass
+     - tile 0 after routing, sign-off DRC and LVS pass; top 9,220 to 0
      - tile 73,358 placed with fill and taps
      - dies as r07 (frozen)
    * - `ECO on r11 <eco_r11.rst>`__

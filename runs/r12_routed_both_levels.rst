@@ -145,6 +145,35 @@ hold repair, on its estimate, did not see. The feeders' placed flags capture
 74 ps before the feed data that launches into them. r11's write data paths
 into the SRAM are not among the misses.
 
+The top's sign-off ran on its slack, clocks, electrical, ir, power and macros
+groups (9 minutes, 8 cores). The drop, the TT clock slew and the macros check
+pass, so the stale macros row failed as the tile's clocks row did:
+
+.. code-block:: text
+
+   PASS  ir      drop 1.3444 % on VDD, 1.436 % on VSS (at most 2)
+   FAIL  macros  fail pending/*: nothing fails under the pending row rast_top:macros: remove the row
+   OPEN  slack   fail setup/func/SS: -0.021952 ns, u_feeder_1.feed_data[117]$_DFF_P_/QN to
+                   u_feeder_1.placed$_SDFFE_PN1P_/D; 42 of 10969 endpoints miss, by 0.227 ns in all
+                 fail hold/func/FF: -0.008646 ns, row_ready to u_row_join.row_last$_SDFFE_PN0P_/D; 24 endpoints
+                 fail hold/shift/SS: -0.016137 ns, u_row_join.write_pointer_q[5]/QN to u_row_join.full1_q[5]/SI
+   OPEN  clocks  fail port_skew/func/SS/clk: 0.045466 ns (at most 0.044445), 4 of 569 port registers over
+                 slew/func/TT 30.17 ps (at most 60), 0 of 8602 pins over
+   OPEN  electrical  fail slew/func/SS: 11 pins over; worst u_frame_sequencer.cfg_offset[105]$_DFF_P_/D 0.3423 ns
+
+======================================  =========================  =========================
+top, sign-off                           r11                        r12
+======================================  =========================  =========================
+setup at SS, func                       -31.9 ps, 4, -0.06 ns      -22.0 ps, 42, -0.23 ns
+hold at FF                              +0.2 ps                    -8.6 ps (row_ready, 24)
+slew over 0.32 ns at SS                 2 pins, 0.384 ns           11 pins, 0.342 ns
+port register skew (limit 44.4 ps)      76.8 ps, 37 of 584         45.5 ps, 4 of 569
+clock slew at TT (limit 60 ps)          70.3 ps, 29 pins           30.2 ps
+static drop (limit 2.0%)                2.97% on VSS               1.44% on VSS
+power at SS (estimate)                  228.8 mW                   229.7 mW
+macros                                  fails (other tile LEF)     passes
+======================================  =========================  =========================
+
 Timeline
 --------
 
@@ -164,7 +193,8 @@ tile sign-off                           06:55     60 min    4
 top tree                                07:12     10.5 min  10
 top global route                        07:22     15.5 min  10
 top detailed route                      07:38     58.5 min  10
-top fill, Vt stage                      08:36
+top fill, Vt stage, final report        08:36     15 min    2 to 10
+top sign-off (six groups)               08:53     9 min     8
 ======================================  ========  ========  =======
 
 With the top's early stages beside the tile's routing, the top's critical
@@ -188,6 +218,7 @@ Not run
 -------
 
 - One ``make signoff`` from a clean checkout.
-- The top's ``drc``, ``mutants``, ``bench`` and ``coverage`` groups.
+- The top's sign-off groups other than slack, clocks, electrical, ir, power
+  and macros, and its Vt check's figures are not read here.
 - Flat timing across both levels, the top's scan shift and the multiplier
   check, which need the top's final netlist.

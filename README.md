@@ -13,16 +13,17 @@ transfer.
 ![rast_top after routing: two columns of four tiles, shown as their abstracts, with the SRAMs, the front end and the row join routed in the spine](doc/images/rast_top_routed.png)
 
 The picture is the flow's own final routing image (OpenROAD-flow-scripts'
-final report) of run r11, copied as it was written.
+final report) of run r12, copied as it was written.
 
 The design is not signed off. Its RTL is frozen (below). r12 built both
 levels from the current RTL and flow, with the stages started by hand, which
 is not yet one clean `make signoff`. The tile's sign-off leaves setup as its
 only miss (-54.6 ps on 182 endpoints, set mostly by clock skew between gated
 groups); its hold and port register skew now pass. The top was routed clean on
-the r12 tile's views and timed by the flow (setup -21.9 ps, hold -6.6 ps), and
-its sign-off has not run on r12, so its rows in the table are r11's, as the
-table and `signoff/pending` show.
+the r12 tile's views, and sign-off's timing, clock, electrical, drop and
+macro groups ran on it: its drop, clock slew and macros now pass, and setup
+(-22.0 ps), hold (-8.6 ps), slew on 11 pins and port register skew (45.5 ps
+against 44.4) are open, as the table and `signoff/pending` show.
 
 ## RTL freeze
 
@@ -56,7 +57,9 @@ to r09, top r09) are fixed in the flow:
 Figures come from the runs in [runs/index.rst](runs/index.rst), named in each
 row. Cycle counts come from simulation of the RTL. Sign-off figures are from
 `signoff run` on the routed, extracted levels: the tile's from r12 in full, the
-top's from r11 without its bench, coverage and mutants, whose RTL is r09's. The top's
+top's from r12 on its slack, clocks, electrical, ir, power and macros groups,
+and from r11 for the rest (without its bench, coverage and mutants, whose RTL
+is r09's). The top's
 figures rest on the tile's timing views and the SRAM's typical-only model, so
 its timing, power and drop are estimates.
 
@@ -71,14 +74,14 @@ its timing, power and drop are estimates.
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
 | placed setup at SS, ideal clocks | within about 5% of the period | tile -23.5 ps, top +10.6 ps | r12 |
 | setup slack at SS, tile | met | -54.6 ps (182 endpoints, TNS -3.10 ns; r11 -45.5 ps, 240, -4.39 ns), missed | r12 sign-off |
-| setup slack at SS, top | met | -31.9 ps (4 endpoints into one SRAM's write data, TNS -0.06 ns), missed | r11 sign-off (estimate) |
+| setup slack at SS, top | met | -22.0 ps (42 endpoints into the feeders' placed flags and the binner's last rows, TNS -0.23 ns; r11 -31.9 ps on 4), missed | r12 sign-off (estimate) |
 | hold slack, tile | met | +0.6 ps (shift, FF), +6.5 ps (func, FF), met | r12 sign-off |
-| hold slack, top | met | +0.2 ps at FF, met | r11 sign-off (estimate) |
+| hold slack, top | met | -8.6 ps at FF from row_ready into the row join (24 endpoints), -16.1 ps at SS in shift on one scan input; missed (r11 +0.2 ps) | r12 sign-off (estimate) |
 | flat timing across both levels | met | func SS setup -45.5 ps (inside the tiles); FF hold -14.6 ps in func and shift (the top's configuration registers into tile 6's inputs, which the top's sign-off reads at +0.2 ps through the views); shift SS met | r11 with the scan modes' constraints, `make check-flat-timing` |
-| slew at the register and gate pins | 0.32 ns | tile met; top 0.384 ns on 2 pins (r09: 74), missed | r11 sign-off |
+| slew at the register and gate pins | 0.32 ns | tile met (r12); top 0.342 ns on 11 pins at SS (r11: 2, r09: 74), missed | r12 sign-off |
 | scan enable slew at placement | | tile 144.6 ps, top 136.3 ps (302.4 and 208.1 ps before) | r10 |
-| port register skew | 44.4 ps | tile 40.4 ps, met (r12); top 76.8 ps, missed (r11) | r12 and r11 sign-off |
-| clock slew at TT | 60 ps | tile met; top 70.3 ps on 29 pins, missed | r11 sign-off |
+| port register skew | 44.4 ps | tile 40.4 ps, met; top 45.5 ps on 4 of 569 registers, missed (r11: 76.8 ps) | r12 sign-off |
+| clock slew at TT | 60 ps | tile 22.4 ps, top 30.2 ps, met (r11 top: 70.3 ps on 29 pins) | r12 sign-off |
 | scan chains | about 1,000 flops each | top 942 and 943 (core), 525 and 526 (fabric); tile 1,063 and 1,064, over | r09 |
 | scan shift through every chain | every chain | tile 8 of 8 (r12), top 74 of 74 (r11, tiles linked), on the routed netlists | `make check-scan-tile` r12, `check-scan-top` r11 |
 | tile starting utilization | 58% | 57.9% at the floorplan, in the frozen outline | r11, `make check-floorplan-final` |
@@ -92,7 +95,7 @@ its timing, power and drop are estimates.
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
 | the same after Vt recovery | per level | tile 12.9% and 66.2%, top's own 1.7% and 75.5%; met | [Vt recovery on r09](runs/vt_recovery_r09.rst) |
 | leakage after Vt recovery, without losing slack | | tile -13.9% at SS (1,171.5 to 1,008.3 uW) in the build, no mode's worst slack lower (r12); top's own -20.9% (603.0 to 477.1 uW, estimate, on a copy of r09) | [r12](runs/r12_routed_both_levels.rst), [Vt recovery on r09](runs/vt_recovery_r09.rst), [doc/vt_mix.rst](doc/vt_mix.rst) |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.44% (r12); top 2.97% on VSS (r11, estimate), missed, and 1.36% with the grid rebuilt by the current script (estimate) | r12 and r11 sign-off, [drop, slew and write data](runs/top_drop_slew_write_data.rst) |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.44%; top 1.34% on VDD and 1.44% on VSS (estimate; r11 2.97% on VSS), met | r12 sign-off, [drop, slew and write data](runs/top_drop_slew_write_data.rst) |
 
 ## Using it
 
@@ -128,8 +131,8 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 ## Open items
 
 Misses that stand are listed in `signoff/pending`, each with its figure and
-run: setup at both levels, slew on two pins of the top, the top's port
-register skew and clock slew (r11), the tile's scan chains of 1,064 flops,
+run: setup at both levels, the top's hold, slew on 11 pins of the top, the
+top's port register skew, the tile's scan chains of 1,064 flops,
 flat timing, the top's timing view against its netlist, and reloads during
 replay. `make check-multiplier` still compares the multiplier's data path with
 the RTL ([multiplier rows](runs/multiplier_pairing.rst)).
@@ -154,9 +157,10 @@ grid's halo lets the spine's straps reach the rails at the SRAMs' edges
 (r11's drop on VSS 2.97% read 1.36% with the grid rebuilt), and the flow
 states the slew limit so that its margin applies ([drop, slew and write
 data](runs/top_drop_slew_write_data.rst)). Routed on the r12 tile's views, the
-top's own timing reads setup -21.9 ps into the feeders' placed flags and the
-binner's last rows and hold -6.6 ps at FF on the command data registers, both
-from skew between groups that the new feeds and split leaves moved. The
+top's sign-off reads setup -22.0 ps into the feeders' placed flags and the
+binner's last rows and hold -8.6 ps at FF from `row_ready` into the row join,
+from skew between groups that the new feeds and split leaves moved; its drop
+(1.44% on VSS), clock slew (30.2 ps) and macros check now pass. The
 tile's abstract now takes one fixed obstruction box, so the top's synthesis,
 floorplan and placement run on the placed tile's views beside the tile's
 routing, and its layout holds the delivered abstract.
