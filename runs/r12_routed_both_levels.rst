@@ -211,8 +211,12 @@ groups' means within 14 ps and halved the hold buffers at the tree (5,367 to
 2,590), but global routing then read -93.3 ps against -78.7 ps, because the
 worst path's skew lies between leaves inside the left edge's gates, which
 the groups' means do not show (``tile_tree.rst``). The same placement without
-the useful-skew step was started at the tree and stopped with the session,
-before global routing.
+the useful-skew step (``RAST_GATE_SKEW=0``) reached the tree stage's end at
+the same -65.4 ps but with TNS -4.30 ns on 319 endpoints (with the step -1.84
+ns on 184) and 4,284 hold buffers (5,367 with it), and started global
+routing's repair with 1,093 failing endpoints (953 with it). It was stopped
+with the session during that repair. The step pays for its TNS with about
+1,100 hold buffers.
 
 Not run
 -------
