@@ -73,9 +73,13 @@ export RAST_GATE_SKEW ?= 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(RAST_FLOW)/scripts/tile_global_route.tcl
-# Hold is repaired to 30 ps at global route (grt_margins.tcl): r13's routed
-# tile read -5.3 ps at FF in shift where global routing had left +15 ps.
-export RAST_GRT_HOLD_MARGIN = 30
+# Global routing repairs hold to HOLD_SLACK_MARGIN, as the tree stage does.
+# A margin of 30 ps there did not converge: on r15's tree (r16) hold repair
+# stayed at -12.1 ps on u_left_edge.back_slope[3] while it went on adding
+# buffers elsewhere (7,666 after 78 min). At a margin of 15 ps the same
+# repair ended at +15.0 ps with 397 buffers, back_slope[3] at +26.8 ps with
+# four of them and 626 ps of setup slack. r13's routed shift hold (-5.3 ps at
+# FF) is left to the ECO stage after routing.
 # Antenna repair runs after global routing and again after detailed routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -112,10 +112,11 @@ export RAST_CLOCK_LEAF_SPAN ?= 40
 export POST_CTS_TCL = $(RAST_FLOW)/scripts/top_post_cts.tcl
 
 # ROUTING
-# Hold is repaired to 30 ps at global route (grt_margins.tcl): r12's routed
-# top read -8.6 ps at FF from row_ready where global routing had left +15 ps.
-export PRE_GLOBAL_ROUTE_TCL = $(RAST_FLOW)/scripts/grt_margins.tcl
-export RAST_GRT_HOLD_MARGIN = 30
+# Global routing repairs hold to HOLD_SLACK_MARGIN, as the tree stage does.
+# A margin of 30 ps there stalled the tile's hold repair
+# (rast_tile/config.mk), so the top does not use it either. r12's routed top
+# read -8.6 ps at FF from row_ready, where global routing had left +15 ps;
+# that miss is left to the ECO stage after routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1

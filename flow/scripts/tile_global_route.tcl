@@ -10,5 +10,3 @@ set_global_routing_layer_adjustment M3 0.50
 set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
-
-source [file join [file dirname [info script]] grt_margins.tcl]
