@@ -62,8 +62,14 @@ export HOLD_SLACK_MARGIN = 15
 # at FF (r09), so the flow holds the inputs 20 ps above their budget.
 export RAST_INPUT_HOLD_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
-# Clock wires are estimated on M5 from the tree onwards (tile_pre_cts.tcl).
+# Clock wires are estimated on M5 while the tree is built (tile_pre_cts.tcl),
+# and on M3 after it (post_cts.tcl), for the useful skew step and repair: the
+# global router keeps the tree's upper nets on upper layers but routes the
+# nets into registers and gates on M2 to M4, as signals. On one placement
+# (r16), global routing read -16.0 ps on 32 endpoints after its repair with
+# M3 after the tree, against -47.8 ps on 63 with M5 throughout.
 export PRE_CTS_TCL = $(RAST_FLOW)/scripts/tile_pre_cts.tcl
+export RAST_POST_CTS_CLOCK_LAYER ?= M3
 # No leaf net spans more than this (um, half perimeter); 0 leaves them.
 export RAST_CLOCK_LEAF_SPAN ?= 40
 export POST_CTS_TCL = $(RAST_FLOW)/scripts/post_cts.tcl

@@ -1,6 +1,15 @@
 # SCAN ORDER
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+# CLOCK WIRES AFTER THE TREE
+# The layer on which the built tree's wires are estimated until global
+# routing (RAST_POST_CTS_CLOCK_LAYER). The global router routes the nets into
+# registers and clock gates on the signal layers, so the skew between gated
+# groups follows those rather than the layer that the tree was built on.
+if {[info exists ::env(RAST_POST_CTS_CLOCK_LAYER)] && $::env(RAST_POST_CTS_CLOCK_LAYER) ne ""} {
+  set_wire_rc -clock -layer $::env(RAST_POST_CTS_CLOCK_LAYER)
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival once the tree is built, so the
 # constraints are read again before timing repair.

@@ -3,6 +3,7 @@
 # M4 and M5 (19 ohm/um on M5). On r12's placement that estimate put the gated
 # groups 6 to 61 ps later against the ungated registers than global routing
 # did, so the tree, the useful skew step and the tree stage's repair worked on
-# skews that routing does not keep. The estimate is set before the tree and
-# holds for the rest of the stage.
+# skews that routing does not keep. This estimate builds the tree; the useful
+# skew step and the repair after it estimate on RAST_POST_CTS_CLOCK_LAYER
+# (post_cts.tcl).
 set_wire_rc -clock -layer M5
