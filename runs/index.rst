@@ -195,6 +195,17 @@ a run reaches those stages. Records of the runs follow the table.
      -
      -
      - dies as r07 (frozen)
+   * - `r16 <r16_make_signoff.rst>`__
+     - tile, top
+     - as r15 (branch ``edge-digits``)
+     - ``make signoff`` on the branch; the tile's tree and global route from r15 (same placement) after the 30 ps hold margin at global route stalled; routed, filled, Vt stage, views, sign-off
+     - tile: -47.8 at global route, -24.5 routed, -23.9 after the Vt stage (flow's timing); top +21.1 placed
+     - tile: -0.84 at global route, -0.28 routed, -0.26 after the Vt stage
+     - tile +7.7 ps at FF in both modes (sign-off; the flow's timing +1.9 ps); tile sign-off OPEN on setup alone
+     - none
+     - tile 0 after routing
+     - tile 66,918 by threshold (SLVT 8.9%, RVT 70.5%)
+     - dies as r07 (frozen)
    * - `ECO on r11 <eco_r11.rst>`__
      - tile, top
      - as r11

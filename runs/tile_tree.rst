@@ -62,3 +62,52 @@ setting had no effect on the router here, and it was not kept.
 The M5 estimate and the leaf split are in the flow from here on. The crossing
 height product is taken up in the RTL (the edge's Booth digits, formed a stage
 ahead).
+
+M3 after the tree
+-----------------
+
+With the edge's Booth digits formed a stage ahead (RTL of ``6489294``), the
+tree stage ends near zero but global routing reads about 48 ps worse (r15).
+The worst paths at global routing launch from the left edge's last gate
+(``u_gate4``) and capture in the columns' ``code_q``, 823 ps of logic apart;
+the launch registers' clock arrives 360.6 ps after the port, three buffer
+levels below their gate, and the capture registers' at 285.0 ps, two levels
+below theirs, so the path loses 75 ps to skew (r15's global route, slow
+corner). The global router routed the nets into registers and gates on M1
+to M4, as it routes signals (the guides of ``clknet_leaf_21_u_left_edge.clk4``,
+for one); the clock layer range of the M4 to M6 run above did not move them,
+which fits that run's unchanged figures. The tree stage, though, timed those
+nets on M5, whose resistance per um is about half of M3's.
+
+Two runs started from r16's placement (RTL of ``6489294``, the flow of
+``eb1646a``; its placement database is identical to r15's), 4 threads each,
+beside r16's own stages. Both changed only the clock estimate; r16's
+own tree is r15's (M5 throughout).
+
+=====================================  ==================  ==================  ==================
+tile, from one placement               M5 (r15, r16)       M3 throughout       M5 for the tree,
+                                                                               M3 after it
+=====================================  ==================  ==================  ==================
+tree stage, end of repair              -0.03 ps, 1 end     -1.77 ps, 2 ends    +0.04 ps
+hold buffers, tree stage               225 (stopped at     578                 462
+                                       +7.7 ps, RSZ-0064)
+gates delayed by the skew step         15 (20 buffers)     20 (24 buffers)     14 (17 buffers)
+global route, before repair            -59.3 ps, 920 ends  -54.1 ps, 1,051     -45.7 ps, 927
+global route, after setup repair       -47.8 ps, 63 ends,  -18.9 ps, 35 ends,  -16.0 ps, 32 ends,
+                                       TNS -0.84 ns        TNS -0.34 ns        TNS -0.20 ns
+worst hold before hold repair          -24.8 ps            -1.9 ps             -5.1 ps
+=====================================  ==================  ==================  ==================
+
+With the tree built on the M5 estimate and its wires timed on M3 afterwards,
+the useful skew step and the repair see the skew that global routing keeps:
+global routing after its repair read -16.0 ps against -47.8 ps, and the worst
+hold before repair -5.1 ps against -24.8 ps. Building the tree itself on M3
+gave a deeper tree (578 hold buffers) and a slightly worse result. The two
+runs repaired hold at global routing to 30 ps, which the flow no longer does
+(r16), and were stopped during that repair; their setup figures come before
+it and do not depend on the hold margin. Neither was routed.
+
+The flow now estimates the tile's clock wires on M5 while the tree is built
+(``tile_pre_cts.tcl``) and on M3 afterwards (``RAST_POST_CTS_CLOCK_LAYER``
+in ``post_cts.tcl``). The top keeps M5 throughout, since its feeds and port
+groups are balanced on that estimate.

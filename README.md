@@ -26,11 +26,16 @@ register skew (45.5 ps against 44.4) are open, as the table and
 `signoff/pending` show.
 
 The tile's worst path held 775 ps of logic in the left edge's crossing-height
-product. Its Booth digits formed a stage ahead (r14, r15, on a branch; see
-the RTL freeze below) bring the tile to global routing at -34.8 ps on 26
-endpoints against -80.4 ps on 331 with the previous RTL (r13), and with the
-column product recoded too its tree stage ends at -0.03 ps. Neither run has
-been routed to sign-off yet ([r13 to r15](runs/r13_edge_digits.rst)).
+product. With its Booth digits formed a stage ahead (on a branch; see the RTL
+freeze below), r16 ran `make signoff` on the branch: the routed tile's
+sign-off reads setup -23.9 ps at SS on 32 endpoints (TNS -0.26 ns), against
+r12's -54.6 ps on 182 with the previous RTL, with hold met
+([r16](runs/r16_make_signoff.rst)). Its remaining misses are clock skew
+between gated groups, which the tree stage timed on M5 while global routing
+routes the nets into registers on M1 to M4. Timing the built tree on M3, as
+the flow now does, took global routing on the same placement from -47.8 ps
+on 63 endpoints to -16.0 ps on 32 ([tile tree](runs/tile_tree.rst)); that
+flow has not been routed yet.
 
 ## RTL freeze
 
@@ -52,13 +57,18 @@ a report, a review or a failing test. Three have been made since:
   among its misses.
 
 The tile edge's crossing-height products are recoded a stage ahead on the
-branch `edge-digits` (`9ef7679`, `6489294`), measured in r14 and r15 and not
+branch `edge-digits` (`9ef7679`, `6489294`), measured in r14 to r16 and not
 yet in main: with the recoding, the top's mutant draw moved, and two of its
-mutants whose equivalence the sign-off command proves within a CPU time limit
-stayed undecided, so CI's mutants check read 24 of 30 with the flow beside it
-and 25 of 30 alone, against 26. Three more of the new draw's survivors are
-interpolation and table faults within the specification's area bound, and
-one changes no output. The branch's design review row and proofs are in its own
+mutants (15 and 18) are equivalent, but their proofs need about as much CPU
+time as the sign-off command gives them (92 s). The mutants check read 24 of
+30 with the flow beside it, 25 alone at -j 6 and 26 alone at -j 2 (the bar
+is 26), and 24 twice during r16, at -j 6 with `patience = 2` and at -j 2.
+`patience`, which the command documents as multiplying every tool's
+time-out, left the proofs' CPU limits as they were. The other four survivors
+are interpolation and table faults within the specification's area bound
+(3, 20, 24) and one that changes no output (16), so no test within the
+specification can take the draw above the bar while those two proofs stay
+undecided. The branch's design review row and proofs are in its own
 `doc/design_review.rst` and commit messages.
 
 The outlines that the 58% starting utilization of the tile gives (tile r07
@@ -90,9 +100,9 @@ its timing, power and drop are estimates.
 | tile cells at `AET_DEPTH` 16 | corrected plan about 61,000; size check at most 78,000 (1.5 times 52,000) | 61,687, met (60,985 before the prep stage's two added subtractors) | r12 (r07 to r11 before) |
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
 | placed setup at SS, ideal clocks | within about 5% of the period | tile -23.5 ps, top +10.6 ps | r12 |
-| setup slack at SS, tile | met | -54.6 ps (182 endpoints, TNS -3.10 ns; r11 -45.5 ps, 240, -4.39 ns), missed | r12 sign-off |
+| setup slack at SS, tile | met | -54.6 ps (182 endpoints, TNS -3.10 ns; r11 -45.5 ps, 240, -4.39 ns), missed; with the branch's Booth digits -23.9 ps (32 endpoints, TNS -0.26 ns), missed | r12 sign-off; branch `edge-digits`, r16 sign-off |
 | setup slack at SS, top | met | -22.0 ps (42 endpoints into the feeders' placed flags and the binner's last rows, TNS -0.23 ns; r11 -31.9 ps on 4), missed | r12 sign-off (estimate) |
-| hold slack, tile | met | +0.6 ps (shift, FF), +6.5 ps (func, FF), met | r12 sign-off |
+| hold slack, tile | met | +0.6 ps (shift, FF), +6.5 ps (func, FF), met; branch +7.7 ps at FF in both modes, met | r12 sign-off; branch, r16 sign-off |
 | hold slack, top | met | -8.6 ps at FF from row_ready into the row join (24 endpoints), -16.1 ps at SS in shift on one scan input; missed (r11 +0.2 ps) | r12 sign-off (estimate) |
 | flat timing across both levels | met | func SS setup -45.5 ps (inside the tiles); FF hold -14.6 ps in func and shift (the top's configuration registers into tile 6's inputs, which the top's sign-off reads at +0.2 ps through the views); shift SS met | r11 with the scan modes' constraints, `make check-flat-timing` |
 | slew at the register and gate pins | 0.32 ns | tile met (r12); top 0.342 ns on 11 pins at SS (r11: 2, r09: 74), missed | r12 sign-off |
@@ -110,7 +120,7 @@ its timing, power and drop are estimates.
 | mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off); top 26 of 30 and 18 of 20 (r09) | `make bench`, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
-| the same after Vt recovery | per level | tile 12.9% and 66.2%, top's own 1.7% and 75.5%; met | [Vt recovery on r09](runs/vt_recovery_r09.rst) |
+| the same after Vt recovery | per level | tile 12.9% and 66.2%, top's own 1.7% and 75.5%; met; branch tile 8.9% and 70.5% of 66,918 cells (r16) | [Vt recovery on r09](runs/vt_recovery_r09.rst), [r16](runs/r16_make_signoff.rst) |
 | leakage after Vt recovery, without losing slack | | tile -13.9% at SS (1,171.5 to 1,008.3 uW) in the build, no mode's worst slack lower (r12); top's own -20.9% (603.0 to 477.1 uW, estimate, on a copy of r09) | [r12](runs/r12_routed_both_levels.rst), [Vt recovery on r09](runs/vt_recovery_r09.rst), [doc/vt_mix.rst](doc/vt_mix.rst) |
 | static IR drop | 1.0% tile, 2.0% top | tile 0.44%; top 1.34% on VDD and 1.44% on VSS (estimate; r11 2.97% on VSS), met | r12 sign-off, [drop, slew and write data](runs/top_drop_slew_write_data.rst) |
 
@@ -162,12 +172,18 @@ multiplicands' Booth digits a stage ahead, on a branch not yet in main,
 removes it ([r13 to r15](runs/r13_edge_digits.rst)). With that change the
 tile's misses at
 global routing are set by clock skew between gated groups: the left edge's
-final registers launch after the columns capture them. The tree stage now
-estimates the clock wires on M5 ([tile tree](runs/tile_tree.rst)), which
-cut its hold buffers by 44% and the tree and global route's time by a fifth,
-but still reads the groups' skew 25 to 35 ps away from global routing, and
-r13's routed tile lost 20 ps of hold margin in shift, so global routing now
-repairs hold to 30 ps. The ECO stage after routing
+final registers launch after the columns capture them. The tree is built on
+an M5 estimate of its wires ([tile tree](runs/tile_tree.rst)), which cut the
+tree stage's hold buffers by 44% and the tree and global route's time by a
+fifth, but global routing routes the nets into registers and gates on M1 to
+M4, so the flow now times the built tree on M3 for the useful skew step and
+the repair: on r16's placement global routing then read -16.0 ps on 32
+endpoints after its repair, against -47.8 ps on 63. r13's routed tile lost
+20 ps of hold margin in shift; repairing hold to 30 ps at global routing did
+not converge on r16's tree (7,666 buffers in 78 minutes, stalled at
+-12.1 ps on one endpoint), so global routing repairs to the tree stage's 15 ps
+again at both levels, and routed hold misses are left to the ECO stage. The
+ECO stage after routing
 ([doc/eco.rst](doc/eco.rst)), which now also repairs slew, took r12's routed
 tile from -54.9 to -46.7 ps before routing, but its detailed route costs
 about a first route, so the build leaves it out unless `ECO_ROUNDS` is set.
@@ -194,8 +210,12 @@ and sign-off after that, one clean build does not yet fit the 6 hours. With
 the edge's digits the tile's repair shrinks (r15's tree stage took 19 min on
 4 threads beside other runs, r12's 27.5 min on 10), and the top now repairs
 setup to 20 ps and slew to 70% of the limit at the tree and global route, so
-that the routed top keeps r12's margins; neither change has been built into
-a routed top yet.
+that the routed top keeps r12's margins. In r16 the top, on the routed
+tile's views, read +20.1 ps after its tree stage and +20.0 ps after global
+routing (2,930 and 505 hold buffers, no overflow), but its detailed routing
+had not finished when its record was written, so the top has no routed figures from
+the new margins yet. r16's timeline puts one clean build at about 5 h 45 min
+([r16](runs/r16_make_signoff.rst)).
 
 The coverage bar is judged by the sign-off command's own coverage check, which
 `make bench` runs. Flat timing (`make check-flat-timing`) runs in OpenSTA's
