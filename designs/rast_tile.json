@@ -6,6 +6,7 @@
     "rtl/common/rast_sync.sv",
     "rtl/tile/rast_tile.sv",
     "rtl/tile/rast_tile_adder.sv",
+    "rtl/tile/rast_tile_booth_digits.sv",
     "rtl/tile/rast_tile_column.sv",
     "rtl/tile/rast_tile_edge.sv",
     "rtl/tile/rast_tile_edge_mask.sv",

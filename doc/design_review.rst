@@ -126,3 +126,34 @@ Second review
        delivered abstract leaves the reserved bands free of M7 obstructions
        and obstructs only the M7 that the block uses.
      - abstract check at hand-off (not yet built)
+
+Changes after the RTL freeze
+----------------------------
+
+Each change below had an independent review against the specification's
+pipeline, with the proofs and benches named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - The left edge's stage-1 crossing-height product (``low_mantissa1``
+       into ``low_height2``) holds 775 ps of logic against the 888.9 ps
+       period, and missed setup by 54.6 ps at sign-off in run r12.
+     - high
+     - The Booth digits of both crossing-height multiplicands are formed in
+       the stage ahead and registered in place of the mantissa (24 bits per
+       operand instead of 15), under the same clock gate, so the recoding
+       leaves the product path and no cycle is added. The column product,
+       the next worst path once these were moved, gets the high column's
+       digits the same way (15 bits beside the column register).
+     - Yosys proof of the new multiplier with its digits against the
+       previous one (16 x 15, 15 x 15, and 23 x 9 for the column product),
+       and of the edge's outputs and next state with the crossing heights'
+       digits in place of the mantissa; the other multiplier instances proved
+       unchanged; tile unit bench, seeds 1 and 2, equal to the previous RTL's
+       output bit for bit; ``make check-xstate``

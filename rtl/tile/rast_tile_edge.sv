@@ -122,14 +122,50 @@ module rast_tile_edge (
   assign low_multiplier = same0 ? low_operand[16:1] : {1'b0, low_scaled};
   assign low_multiplicand = same0 ? 15'h4000 : mantissa0[15:1];
 
+  // The crossing-height multiplicands and the high column are recoded a stage
+  // ahead of their products, which leaves stage 1 with the partial products
+  // and the adder.
+  logic [7:0] low_negative;
+  logic [7:0] low_two;
+  logic [7:0] low_one;
+  logic [7:0] high_negative;
+  logic [7:0] high_two;
+  logic [7:0] high_one;
+
+  rast_tile_booth_digits #(.W(15)) u_low_digits (
+    .value    (low_multiplicand),
+    .negative (low_negative),
+    .one      (low_one),
+    .two      (low_two)
+  );
+
+  rast_tile_booth_digits #(.W(15)) u_high_digits (
+    .value    (mantissa0[15:1]),
+    .negative (high_negative),
+    .one      (high_one),
+    .two      (high_two)
+  );
+
+  logic [4:0] column_negative;
+  logic [4:0] column_two;
+  logic [4:0] column_one;
+
+  rast_tile_booth_digits #(.W(9)) u_column_digits (
+    .value    (high_column0),
+    .negative (column_negative),
+    .one      (column_one),
+    .two      (column_two)
+  );
+
   logic        clk1;
   logic [15:0] low_scaled1;
-  logic [14:0] low_mantissa1;
+  logic [23:0] low_digits1;
   logic [14:0] high_scaled1;
-  logic [14:0] mantissa1;
+  logic [23:0] high_digits1;
   logic [22:0] step1;
   logic [8:0]  low_column1;
   logic [8:0]  high_column1;
+  logic [14:0] column_digits1;
   logic [16:0] low_operand1;
   logic [15:0] high_fraction1;
   logic        same1;
@@ -143,12 +179,13 @@ module rast_tile_edge (
 
   always_ff @(posedge clk1) begin
     low_scaled1 <= low_multiplier;
-    low_mantissa1 <= low_multiplicand;
+    low_digits1 <= {low_negative, low_two, low_one};
     high_scaled1 <= high_scaled;
-    mantissa1 <= mantissa0[15:1];
+    high_digits1 <= {high_negative, high_two, high_one};
     step1 <= step0;
     low_column1 <= low_column0;
     high_column1 <= high_column0;
+    column_digits1 <= {column_negative, column_two, column_one};
     low_operand1 <= low_operand;
     high_fraction1 <= high_fraction0;
     same1 <= same0;
@@ -162,22 +199,25 @@ module rast_tile_edge (
   logic [6:0]  low_clamped;
   logic [6:0]  high_clamped;
 
-  rast_tile_multiplier #(.AW(16), .BW(15), .LSB(8)) u_low_height (
+  rast_tile_multiplier #(.AW(16), .BW(15), .LSB(8), .DIGITS_IN(1'b1)) u_low_height (
     .a       (low_scaled1),
-    .b       (low_mantissa1),
+    .b       ('0),
+    .digits  (low_digits1),
     .product (low_product)
   );
 
-  rast_tile_multiplier #(.AW(15), .BW(15), .LSB(8)) u_high_height (
+  rast_tile_multiplier #(.AW(15), .BW(15), .LSB(8), .DIGITS_IN(1'b1)) u_high_height (
     .a       (high_scaled1),
-    .b       (mantissa1),
+    .b       ('0),
+    .digits  (high_digits1),
     .product (high_product)
   );
 
   // high column times the reciprocal slope, modulo 2
-  rast_tile_multiplier #(.AW(9), .BW(23), .LSB(0), .MSB(22)) u_column_product (
-    .a       (high_column1),
-    .b       (step1),
+  rast_tile_multiplier #(.AW(23), .BW(9), .LSB(0), .MSB(22), .DIGITS_IN(1'b1)) u_column_product (
+    .a       (step1),
+    .b       ('0),
+    .digits  (column_digits1),
     .product (column_product)
   );
 
@@ -254,6 +294,7 @@ module rast_tile_edge (
   rast_tile_multiplier #(.AW(17), .BW(16), .LSB(13), .MSB(33), .CARRY_SAVE(1'b1)) u_low_area (
     .a       (low_factor2),
     .b       (low_height2),
+    .digits  ('0),
     .product (low_area_sum),
     .carry   (low_area_carry)
   );
@@ -261,6 +302,7 @@ module rast_tile_edge (
   rast_tile_multiplier #(.AW(16), .BW(16), .LSB(13), .MSB(32), .CARRY_SAVE(1'b1)) u_high_area (
     .a       (high_fraction2),
     .b       (high_height2),
+    .digits  ('0),
     .product (high_area_sum),
     .carry   (high_area_carry)
   );

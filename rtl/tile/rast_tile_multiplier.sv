@@ -5,10 +5,12 @@ module rast_tile_multiplier #(
   parameter int LSB   = 0,
   parameter int MSB   = AW + BW - 1,
   parameter bit BOOTH = 1'b1,           // radix-4 Booth rows, or one row per bit of b
-  parameter bit CARRY_SAVE = 1'b0       // leave the last two rows to the next stage
+  parameter bit CARRY_SAVE = 1'b0,      // leave the last two rows to the next stage
+  parameter bit DIGITS_IN = 1'b0        // b's Booth digits come in on digits, formed a stage ahead
 ) (
   input  logic [AW-1:0]    a,
-  input  logic [BW-1:0]    b,
+  input  logic [BW-1:0]    b,           // unused with DIGITS_IN
+  input  logic [3*(BW/2)+2:0] digits,   // {negative, two, one} of b, as rast_tile_booth_digits gives them
   output logic [MSB-LSB:0] product,     // product, or the sum row in carry-save form
   output logic [MSB-LSB:0] carry        // the carry row in carry-save form, else zero
 );
@@ -75,25 +77,39 @@ module rast_tile_multiplier #(
   localparam longint EXTENSION_NEGATIVE = extension(1'b1);
 
   logic [XW-1:0] x;
-  logic [YW+2:0] y;     // recoded operand with a zero below and two above
 
   assign x = SWAP ? XW'(b) : XW'(a);
-  assign y = {2'b00, (SWAP ? YW'(a) : YW'(b)), 1'b0};
 
   // BOOTH DIGITS
-  // Digit k is -2y[2k+1] + y[2k] + y[2k-1]. The top digit is never negative
-  // because the operand is unsigned.
+  // The recoded operand's digits (rast_tile_booth_digits), formed here or, for
+  // b only, a stage ahead.
   logic [R-1:0] negative;
+  logic [R-1:0] one;
+  logic [R-1:0] two;
   logic [XW:0]  selected [R];
 
-  for (genvar k = 0; k < R; k++) begin : g_digit
-    logic one;
-    logic two;
+  if (BOOTH && DIGITS_IN) begin : g_digits_in
+    if (SWAP) begin : g_digits_of_a
+      $error("rast_tile_multiplier: digits formed ahead need BW <= AW");
+    end
+    assign {negative, two, one} = digits;
+  end else if (BOOTH) begin : g_digits
+    logic [YW-1:0] recoded;
 
-    assign one = y[2*k+1] ^ y[2*k];
-    assign two = (y[2*k+2] & !y[2*k+1] & !y[2*k]) | (!y[2*k+2] & y[2*k+1] & y[2*k]);
-    assign negative[k] = y[2*k+2];
-    assign selected[k] = ({(XW+1){one}} & {1'b0, x}) | ({(XW+1){two}} & {x, 1'b0});
+    assign recoded = SWAP ? YW'(a) : YW'(b);
+
+    rast_tile_booth_digits #(.W(YW)) u_digits (
+      .value    (recoded),
+      .negative (negative),
+      .one      (one),
+      .two      (two)
+    );
+  end
+
+  if (BOOTH) begin : g_select
+    for (genvar k = 0; k < R; k++) begin : g_digit
+      assign selected[k] = ({(XW+1){one[k]}} & {1'b0, x}) | ({(XW+1){two[k]}} & {x, 1'b0});
+    end
   end
 
   // PARTIAL PRODUCTS AND CARRY-SAVE TREE

@@ -264,12 +264,14 @@ module rast_tile_prep (
   rast_tile_multiplier #(.AW(11), .BW(10)) u_left_interpolation (
     .a       (left_slope_reg),
     .b       (left_delta),
+    .digits  ('0),
     .product (left_step)
   );
 
   rast_tile_multiplier #(.AW(11), .BW(10)) u_right_interpolation (
     .a       (right_slope_reg),
     .b       (right_delta),
+    .digits  ('0),
     .product (right_step)
   );
   assign left_reciprocal = left_base_table - 18'(left_step >> 10);
@@ -325,6 +327,7 @@ module rast_tile_prep (
   rast_tile_multiplier #(.AW(13), .BW(18), .LSB(12), .CARRY_SAVE(1'b1)) u_left_quotient (
     .a       (height_mantissa3),
     .b       (left_reciprocal3),
+    .digits  ('0),
     .product (left_quotient_sum),
     .carry   (left_quotient_carry)
   );
@@ -332,6 +335,7 @@ module rast_tile_prep (
   rast_tile_multiplier #(.AW(13), .BW(18), .LSB(12), .CARRY_SAVE(1'b1)) u_right_quotient (
     .a       (height_mantissa3),
     .b       (right_reciprocal3),
+    .digits  ('0),
     .product (right_quotient_sum),
     .carry   (right_quotient_carry)
   );
