@@ -12,17 +12,21 @@ CI_TILE = $(FLOW_WORK)/ci/results/asap7/rast_tile/base
 CI_TOP_WORK = $(FLOW_WORK)/ci-top
 CI_TOP = $(CI_TOP_WORK)/results/asap7/rast_top/base
 
-.PHONY: all test model cases lock bench early-tile early-top tile top signoff checks views vt-doc clean
+.PHONY: all test model cases lock bench mutants early-tile early-top tile top signoff checks views vt-doc clean
 
 # CHECKS RUN BY CI
-# The bench, coverage and mutants run first and alone: the sign-off command
-# proves some mutants equivalent within a CPU time limit, which the flow runs
-# beside them pushed over (two proofs undecided). The two early checks share
-# no files and run side by side afterwards.
+# The top's bench and coverage, the tile's bench and the two early checks,
+# side by side (6, 6 and 2 cores, then 2 for the top's early synthesis).
+# They share no files. The mutant draws are not part of the test command:
+# with the tile edge's Booth digits, two of the top's drawn mutants (15 and
+# 18) are equivalent but their proofs take about as long as the sign-off
+# command's CPU limit of 92 s, so the draw reads 24 to 26 of 30 (the bar is
+# 26) depending on the load beside it. Each level's sign-off (make signoff)
+# runs its draw, and make mutants runs both draws on their own.
 BENCH_CORES ?= 6
+MUTANT_CORES ?= 2
 test: model lock
-	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory -j 2 early-tile early-top
+	$(MAKE) --no-print-directory -k -j 3 bench early-tile early-top
 
 model:
 	$(PYTHON) model/rast_model.py --selftest
@@ -34,8 +38,14 @@ lock:
 	$(SIGNOFF) lock
 
 bench:
-	$(SIGNOFF) run signoff/rast_top.toml -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	$(SIGNOFF) run signoff/rast_top.toml -j $(BENCH_CORES) --only lock,design,bench,coverage --out build/signoff-bench
 	$(SIGNOFF) run signoff/rast_tile.toml -j $(BENCH_CORES) --only lock,design,bench --out build/signoff-bench-tile
+
+# The mutant draws of both levels, one after the other, with nothing else
+# running beside them (see CHECKS RUN BY CI).
+mutants:
+	$(SIGNOFF) run signoff/rast_top.toml -j $(MUTANT_CORES) --only lock,mutants --out build/signoff-mutants-top
+	$(SIGNOFF) run signoff/rast_tile.toml -j $(MUTANT_CORES) --only lock,mutants --out build/signoff-mutants-tile
 
 early-tile:
 	$(MAKE) --no-print-directory flow-ci FLOW_CORES=6
@@ -57,20 +67,20 @@ top: flow-top-place flow-top-check flow-top-report flow-top-image
 
 # SIGN-OFF
 # Both levels from a clean build to GDS, the sign-off command at each level,
-# and the project's own checks. The tile's stages run alone on 14 threads,
-# its sign-off beside the top's stages (4 and 10), and the top's sign-off
-# beside the checks (10 and 3). Every part runs even when another fails, and
-# the target fails if any did. Thread counts are pinned, so that a run
-# repeats exactly; the peak is the top's detailed routing (about 27 GB)
-# beside the tile's sign-off.
+# the project's own checks and the hand-off views. The tile's stages run
+# alone on 14 threads, its sign-off beside the top's stages (4 and 10), and
+# the top's sign-off beside the checks and the views (10, 3 and 2). Every
+# part runs even when another fails, and the target fails if any did. Thread
+# counts are pinned, so that a run repeats exactly; the peak is the top's
+# detailed routing (about 27 GB) beside the tile's sign-off.
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 10
 SIGNOFF_RECORD ?= --record
 
 signoff:
-	$(MAKE) --no-print-directory -k -j 3 TILE_CORES=14 TOP_CORES=10 signoff-tile signoff-top signoff-checks
+	$(MAKE) --no-print-directory -k -j 4 TILE_CORES=14 TOP_CORES=10 signoff-tile signoff-top signoff-checks signoff-views
 
-.PHONY: signoff-tile signoff-top signoff-checks
+.PHONY: signoff-tile signoff-top signoff-checks signoff-views
 signoff-tile: flow-tile-abstract
 	@echo "stage rast_tile signoff start $$(date '+%F %T')"
 	$(SIGNOFF) run signoff/rast_tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_RECORD) --out build/signoff/rast_tile; status=$$?; \
@@ -85,6 +95,11 @@ signoff-checks: flow-top-final
 	@echo "stage checks start $$(date '+%F %T')"
 	$(MAKE) --no-print-directory -k -j 3 checks; status=$$?; \
 	  echo "stage checks end $$(date '+%F %T')"; exit $$status
+
+signoff-views: flow-top-final
+	@echo "stage views start $$(date '+%F %T')"
+	$(MAKE) --no-print-directory views; status=$$?; \
+	  echo "stage views end $$(date '+%F %T')"; exit $$status
 
 checks: check-scan-tile check-scan-top check-scan-enable check-xstate check-latency check-multiplier check-flat-timing check-vt-mix check-floorplan-final
 
