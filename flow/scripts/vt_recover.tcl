@@ -9,6 +9,11 @@ set setup_margin $::env(RAST_VT_SETUP_MARGIN)
 set hold_margin $::env(RAST_VT_HOLD_MARGIN)
 set shift_reserve $::env(RAST_VT_SHIFT_RESERVE)
 set chunk_size $::env(RAST_VT_CHUNK)
+# A swapped cell keeps the slew at the pins that it drives under sign-off's
+# limit less a margin (RAST_VT_SLEW_LIMIT in ps, RAST_VT_SLEW_MARGIN in % of
+# it). r18's tile met the limit before the stage and had 36 pins over it
+# after, behind one placement buffer of 104 loads taken to RVT.
+set slew_bound [expr {$::env(RAST_VT_SLEW_LIMIT) * (1.0 - $::env(RAST_VT_SLEW_MARGIN) / 100.0)}]
 
 # LEAKAGE OF EACH MASTER AT SS
 # The Liberty files give leakage by state only, so a master's figure is the
@@ -93,16 +98,18 @@ foreach inst $candidates {
 # the margins at every corner loaded (SS and FF). Two of its effects reach
 # paths that do not pass through it. Its weaker output gives a slower slew at
 # the cells that it drives, and the timer carries the worst slew at a pin into
-# every path through it, so setup is also checked at those cells' outputs. Its
+# every path through it, so setup is also checked at those cells' outputs,
+# and the slew itself at the pins that it drives. Its
 # inputs load their drivers slightly less, which speeds up the drivers' other
 # paths, so hold is also checked at those drivers.
 proc cell_pins {inst} {
-  global pins drivers loads
+  global pins drivers loads sinks
   set name [$inst getName]
   if {![info exists pins($name)]} {
     set pins($name) [get_pins -of_objects [sta::find_instance $name]]
     set drivers($name) {}
     set loads($name) {}
+    set sinks($name) {}
     foreach pin $pins($name) {
       set net [get_nets -quiet -of_objects $pin]
       if {[llength $net] == 0} {
@@ -113,6 +120,7 @@ proc cell_pins {inst} {
         lappend drivers($name) {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
       } else {
         foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          lappend sinks($name) $load
           lappend loads($name) {*}[get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
         }
       }
@@ -122,9 +130,14 @@ proc cell_pins {inst} {
 }
 
 proc meets_margins {inst} {
-  global setup_margin hold_margin drivers loads
+  global setup_margin hold_margin slew_bound drivers loads sinks
   foreach pin [cell_pins $inst] {
     if {[get_property $pin slack_max] < $setup_margin || [get_property $pin slack_min] < $hold_margin} {
+      return 0
+    }
+  }
+  foreach pin $sinks([$inst getName]) {
+    if {[get_property $pin slew_max] > $slew_bound} {
       return 0
     }
   }
