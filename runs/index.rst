@@ -206,6 +206,28 @@ a run reaches those stages. Records of the runs follow the table.
      - tile 0 after routing
      - tile 66,918 by threshold (SLVT 8.9%, RVT 70.5%)
      - dies as r07 (frozen)
+   * - `r17 <r17_r18_booth_digits_main.rst>`__
+     - tile
+     - main at ``0b39a36`` (before the Booth digits)
+     - ``make signoff`` from a clean clone, stopped in the tile's global route
+     - tile: -23.5 placed, -60.5 after the tree stage (M3 after the tree)
+     - tile: -2.13 after the tree stage
+     - tile: 3,373 hold buffers at the tree stage
+     -
+     -
+     -
+     - dies as r07 (frozen)
+   * - `r18 <r17_r18_booth_digits_main.rst>`__
+     - tile
+     - ``77a9e3a`` (the Booth digits, now main)
+     - ``make signoff`` from r16's placement and tree stage (same flow); routed, filled, Vt stage, views; sign-off's slack, clocks and electrical groups; the top's stages stopped at its tree
+     - tile: -20.3 at global route (flow's figure), -19.0 routed, -18.9 sign-off
+     - tile: -0.27 routed, -0.26 sign-off
+     - tile: met in both modes (sign-off; +8.8 ps at FF in func, +5.5 ps in shift, flow's timing)
+     - none
+     - tile 0 after routing
+     - tile 67,149 by threshold after the Vt stage (SLVT 8.8%, RVT 70.4%)
+     - dies as r07 (frozen)
    * - `ECO on r11 <eco_r11.rst>`__
      - tile, top
      - as r11

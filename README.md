@@ -15,32 +15,35 @@ transfer.
 The picture is the flow's own final routing image (OpenROAD-flow-scripts'
 final report) of run r12, copied as it was written.
 
-The design is not signed off. Its RTL is frozen (below). r12 built both
-levels from the current RTL and flow, with the stages started by hand, which
-is not yet one clean `make signoff`. The tile's sign-off leaves setup as its
-only miss (-54.6 ps on 182 endpoints); its hold and port register skew pass.
-The top was routed clean on the r12 tile's views, and sign-off's timing,
+The design is not signed off. Its RTL is frozen (below), with four changes
+since, the last the tile edge's Booth digits. The tile's latest routed
+build, r18 (the Booth digits on the current flow, from r16's placement and
+tree stage), reads in sign-off's slack, clocks and electrical groups: setup
+-18.9 ps at SS on 32 endpoints (TNS -0.26 ns; the table slots' clock gate
+enables and two columns' `code_q`), every hold and clock item met, and slew
+over the limit on 36 pins (0.338 ns behind one placement buffer that the Vt
+stage had taken to RVT) ([r17 and r18](runs/r17_r18_booth_digits_main.rst)).
+The ECO stage after routing, run on a copy of r18's routed tile, repaired
+setup to -0.65 ps on one endpoint before routing (108 cells resized or
+added); its detailed route of the 231 changed nets had not ended when this
+was written, so the build still leaves it out.
+The previous RTL on the same flow (r17) still read -60.5 ps after the tree
+stage, on the left edge's crossing-height product that the Booth digits
+remove.
+
+The top was last routed in r12, on r12's tile views, and sign-off's timing,
 clock, electrical, drop and macro groups ran on it: its drop, clock slew and
 macros pass, and setup (-22.0 ps), hold (-8.6 ps), slew on 11 pins and port
 register skew (45.5 ps against 44.4) are open, as the table and
-`signoff/pending` show.
-
-The tile's worst path held 775 ps of logic in the left edge's crossing-height
-product. With its Booth digits formed a stage ahead (on a branch; see the RTL
-freeze below), r16 ran `make signoff` on the branch: the routed tile's
-sign-off reads setup -23.9 ps at SS on 32 endpoints (TNS -0.26 ns), against
-r12's -54.6 ps on 182 with the previous RTL, with hold met
-([r16](runs/r16_make_signoff.rst)). Its remaining misses are clock skew
-between gated groups, which the tree stage timed on M5 while global routing
-routes the nets into registers on M1 to M4. Timing the built tree on M3, as
-the flow now does, took global routing on the same placement from -47.8 ps
-on 63 endpoints to -16.0 ps on 32 ([tile tree](runs/tile_tree.rst)); that
-flow has not been routed yet.
+`signoff/pending` show. Its flow now repairs to wider margins (r16: +20.0 ps
+at global route), which no routed top has measured yet. With the Booth
+digits, the top's mutant draw depends on two proofs at the sign-off command's
+CPU limit (RTL freeze, below), so a top sign-off can fail on mutants alone.
 
 ## RTL freeze
 
 The RTL is frozen at commit `eb3af77`. A later RTL change needs a reason from
-a report, a review or a failing test. Three have been made since:
+a report, a review or a failing test. Four have been made since:
 
 - Each feeder compares against its own register of the new word's start row
   (`d651387`), because the binner's word bus crossed the die into the compare
@@ -55,21 +58,32 @@ a report, a review or a failing test. Three have been made since:
   endpoints in r11's sign-off. The module was proved equal to the previous
   one (Yosys `equiv_induct`), and r12's sign-off has no path from that flag
   among its misses.
+- The tile edge forms the Booth digits of its crossing-height and column
+  products a stage ahead and registers them in place of the multiplicands
+  (`77a9e3a`, first built as `9ef7679` and `6489294`), because r12's
+  sign-off missed setup by 54.6 ps on the left edge's crossing-height
+  product, which held 775 ps of logic. The new multipliers were proved equal
+  to the previous ones in Yosys, and the tile bench's output is equal bit for
+  bit ([r13 to r15](runs/r13_edge_digits.rst), `doc/design_review.rst`,
+  "Changes after the RTL freeze"). On the same flow, r17 with the previous
+  RTL still read -60.5 ps on that path after the tree stage.
 
-The tile edge's crossing-height products are recoded a stage ahead on the
-branch `edge-digits` (`9ef7679`, `6489294`), measured in r14 to r16 and not
-yet in main: with the recoding, the top's mutant draw moved, and two of its
-mutants (15 and 18) are equivalent, but their proofs need about as much CPU
-time as the sign-off command gives them (92 s). The mutants check read 24 of
-30 with the flow beside it, 25 alone at -j 6 and 26 alone at -j 2 (the bar
-is 26), and 24 twice during r16, at -j 6 with `patience = 2` and at -j 2.
-`patience`, which the command documents as multiplying every tool's
-time-out, left the proofs' CPU limits as they were. The other four survivors
-are interpolation and table faults within the specification's area bound
-(3, 20, 24) and one that changes no output (16), so no test within the
-specification can take the draw above the bar while those two proofs stay
-undecided. The branch's design review row and proofs are in its own
-`doc/design_review.rst` and commit messages.
+With the Booth digits, the top's mutant draw moved, and two of its mutants
+(15 and 18) are equivalent but their proofs take about as long as the
+sign-off command's CPU limit of 92 s: the draw read 24 of 30 with a flow run
+beside it, 25 alone at -j 6 and 26 alone at -j 2 (the bar is 26), and 24
+twice during r16, at -j 6 with `patience = 2` and at -j 2. `patience`, which
+the command documents as multiplying every tool's time-out, left the proofs'
+CPU limits as they were. The other four survivors are interpolation and
+table faults within the specification's area bound (3, 20, 24) and one that
+changes no output (16), so no test within the specification takes the draw
+above the bar while those two proofs stay undecided. The result depends on
+the load, so a row in `signoff/pending` can't hold it (the command fails a
+row under which nothing fails). The test command therefore leaves the
+mutant draws out, `make mutants` runs them alone, and each level's sign-off
+in `make signoff` runs its own: a top sign-off whose draw reads under 26 is
+SIGNOFF FAIL on mutants alone. The tile's draw passed with the new RTL
+(r16's tile sign-off).
 
 The outlines that the 58% starting utilization of the tile gives (tile r07
 to r09, top r09) are fixed in the flow:
@@ -83,8 +97,10 @@ to r09, top r09) are fixed in the flow:
 
 Figures come from the runs in [runs/index.rst](runs/index.rst), named in each
 row. Cycle counts come from simulation of the RTL. Sign-off figures are from
-`signoff run` on the routed, extracted levels: the tile's from r12 in full, the
-top's from r12 on its slack, clocks, electrical, ir, power and macros groups,
+`signoff run` on the routed, extracted levels: the tile's slack, clocks and
+electrical groups from r18 (the current RTL), its other groups from r12 in
+full (the previous RTL), the top's from r12 on its slack, clocks,
+electrical, ir, power and macros groups,
 and from r11 for the rest (without its bench, coverage and mutants, whose RTL
 is r09's). The top's
 figures rest on the tile's timing views and the SRAM's typical-only model, so
@@ -100,12 +116,12 @@ its timing, power and drop are estimates.
 | tile cells at `AET_DEPTH` 16 | corrected plan about 61,000; size check at most 78,000 (1.5 times 52,000) | 61,687, met (60,985 before the prep stage's two added subtractors) | r12 (r07 to r11 before) |
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
 | placed setup at SS, ideal clocks | within about 5% of the period | tile -23.5 ps, top +10.6 ps | r12 |
-| setup slack at SS, tile | met | -54.6 ps (182 endpoints, TNS -3.10 ns; r11 -45.5 ps, 240, -4.39 ns), missed; with the branch's Booth digits -23.9 ps (32 endpoints, TNS -0.26 ns), missed | r12 sign-off; branch `edge-digits`, r16 sign-off |
+| setup slack at SS, tile | met | -18.9 ps (32 endpoints, TNS -0.26 ns; the table slots' clock gate enables and two columns' `code_q`), missed; ECO on a copy: -0.65 ps before routing, routed result not measured; previous RTL -54.6 ps (r12 sign-off) and -60.5 ps after the tree stage (r17) | r18 sign-off (slack, clocks and electrical groups) |
 | setup slack at SS, top | met | -22.0 ps (42 endpoints into the feeders' placed flags and the binner's last rows, TNS -0.23 ns; r11 -31.9 ps on 4), missed | r12 sign-off (estimate) |
-| hold slack, tile | met | +0.6 ps (shift, FF), +6.5 ps (func, FF), met; branch +7.7 ps at FF in both modes, met | r12 sign-off; branch, r16 sign-off |
+| hold slack, tile | met | met in both modes (flow's timing +8.8 ps func, +5.5 ps shift at FF) | r18 sign-off |
 | hold slack, top | met | -8.6 ps at FF from row_ready into the row join (24 endpoints), -16.1 ps at SS in shift on one scan input; missed (r11 +0.2 ps) | r12 sign-off (estimate) |
 | flat timing across both levels | met | func SS setup -45.5 ps (inside the tiles); FF hold -14.6 ps in func and shift (the top's configuration registers into tile 6's inputs, which the top's sign-off reads at +0.2 ps through the views); shift SS met | r11 with the scan modes' constraints, `make check-flat-timing` |
-| slew at the register and gate pins | 0.32 ns | tile met (r12); top 0.342 ns on 11 pins at SS (r11: 2, r09: 74), missed | r12 sign-off |
+| slew at the register and gate pins | 0.32 ns | tile: 36 pins over at SS (0.338 ns) after the Vt stage took a 104-load buffer to RVT, missed; the stage now keeps slew 10% under the limit, and its new swap list gives no pin over in the project's own timing session (not yet through sign-off); top 0.342 ns on 11 pins at SS (r11: 2, r09: 74), missed | r18 sign-off and its Vt rerun; top r12 sign-off |
 | scan enable slew at placement | | tile 144.6 ps, top 136.3 ps (302.4 and 208.1 ps before) | r10 |
 | port register skew | 44.4 ps | tile 40.4 ps, met; top 45.5 ps on 4 of 569 registers, missed (r11: 76.8 ps) | r12 sign-off |
 | clock slew at TT | 60 ps | tile 22.4 ps, top 30.2 ps, met (r11 top: 70.3 ps on 29 pins) | r12 sign-off |
@@ -117,11 +133,11 @@ its timing, power and drop are estimates.
 | global routing overflow | none | none at either level | r12 |
 | detailed routing | no violations | none at either level (top: 9,220 to 0 in 58 min, tile in 82 min) | r12 |
 | DRC and LVS | no class beyond a stock block's | tile both pass (r12); top both pass (r11, the deck on 344 of its 1,716 windows) | r12 and r11 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off); top 26 of 30 and 18 of 20 (r09) | `make bench`, [tile mutants](runs/tile_mutants.rst) |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off), passed with the Booth digits (r16 sign-off); top with the Booth digits 24 to 26 of 30 depending on the load (two equivalent mutants' proofs at the command's CPU limit), top before them 26 of 30 and 18 of 20 (r09) | `make mutants`, r16, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
-| the same after Vt recovery | per level | tile 12.9% and 66.2%, top's own 1.7% and 75.5%; met; branch tile 8.9% and 70.5% of 66,918 cells (r16) | [Vt recovery on r09](runs/vt_recovery_r09.rst), [r16](runs/r16_make_signoff.rst) |
-| leakage after Vt recovery, without losing slack | | tile -13.9% at SS (1,171.5 to 1,008.3 uW) in the build, no mode's worst slack lower (r12); top's own -20.9% (603.0 to 477.1 uW, estimate, on a copy of r09) | [r12](runs/r12_routed_both_levels.rst), [Vt recovery on r09](runs/vt_recovery_r09.rst), [doc/vt_mix.rst](doc/vt_mix.rst) |
+| the same after Vt recovery | per level | tile 8.8% and 70.4% of 67,149 cells (r18); top's own 1.7% and 75.5% (on a copy of r09); met | [r18](runs/r17_r18_booth_digits_main.rst), [Vt recovery on r09](runs/vt_recovery_r09.rst) |
+| leakage after Vt recovery, without losing slack | | tile -15.0% at SS (959.2 to 815.7 uW), worst setup -18.99 to -18.86 ps, hold unchanged (r18); tile -13.9% at SS (1,171.5 to 1,008.3 uW) in the build, no mode's worst slack lower (r12); top's own -20.9% (603.0 to 477.1 uW, estimate, on a copy of r09) | [r12](runs/r12_routed_both_levels.rst), [Vt recovery on r09](runs/vt_recovery_r09.rst), [doc/vt_mix.rst](doc/vt_mix.rst) |
 | static IR drop | 1.0% tile, 2.0% top | tile 0.44%; top 1.34% on VDD and 1.44% on VSS (estimate; r11 2.97% on VSS), met | r12 sign-off, [drop, slew and write data](runs/top_drop_slew_write_data.rst) |
 
 ## Using it
@@ -133,11 +149,12 @@ Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the model's own checks, the testbench with mutants, the tile through global placement with its checks, and `signoff run --early` at both levels |
+| `make test` | the test command: the model's own checks, the testbench with its coverage, the tile through global placement with its checks, and `signoff run --early` at both levels; the mutant draws are left out (see RTL freeze) |
+| `make mutants` | the mutant draws of both levels, alone, at two threads |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile`, `make top` | each level through detailed placement, with the floorplan check and a layout picture |
 | `make flow-tile-clock-report`, `make flow-top-clock-report` | insertion delay and skew at each level's registers (and the tiles' flops at the top) on the tree's database |
-| `make signoff` | both levels from a clean build to GDS, with the Vt recovery stage between fill and the final report, `signoff run` at each level, and the project's own checks; takes hours |
+| `make signoff` | both levels from a clean build to GDS, with the Vt recovery stage between fill and the final report, `signoff run` at each level (mutant draws included), the project's own checks and the hand-off views; takes hours |
 | `make views` | the hand-off views of both levels into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode), with the check of the top's LEF against the reserved M7 bands and the top's Liberty timed against its netlist |
 | `make vt-doc VT_RUN=...` | writes [doc/vt_mix.rst](doc/vt_mix.rst) from the Vt recovery stage's reports |
 | `make checks` | the project's own checks: scan shift through every chain at both levels, the proof that every scan enable register follows `scan_en`, a four-state reset run, the two latencies, the top multiplier's registers against the RTL, flat timing across both levels, the Vt mix, and the final floorplan |
@@ -161,32 +178,28 @@ Misses that stand are listed in `signoff/pending`, each with its figure and
 run: setup at both levels, the top's hold, slew on 11 pins of the top, the
 top's port register skew, the tile's scan chains of 1,064 flops,
 flat timing, the top's timing view against its netlist, and reloads during
-replay. `make check-multiplier` still compares the multiplier's data path with
+replay. The top's mutant draw, which reads 24 to 26 of 30 with the Booth
+digits depending on the load, has no row, since the command fails a row
+that nothing fails under (RTL freeze, above). `make check-multiplier` still compares the multiplier's data path with
 the RTL ([multiplier rows](runs/multiplier_pairing.rst)).
 
 r12 ([record](runs/r12_routed_both_levels.rst)) moved the prep stage's
 partial select behind its subtraction and built the useful-skew step, the
 input hold margins and the Vt stage into a routed tile. Its worst path, the
-left edge's crossing-height product, held 775 ps of logic, and forming its
-multiplicands' Booth digits a stage ahead, on a branch not yet in main,
-removes it ([r13 to r15](runs/r13_edge_digits.rst)). With that change the
-tile's misses at
-global routing are set by clock skew between gated groups: the left edge's
-final registers launch after the columns capture them. The tree is built on
-an M5 estimate of its wires ([tile tree](runs/tile_tree.rst)), which cut the
-tree stage's hold buffers by 44% and the tree and global route's time by a
-fifth, but global routing routes the nets into registers and gates on M1 to
-M4, so the flow now times the built tree on M3 for the useful skew step and
-the repair: on r16's placement global routing then read -16.0 ps on 32
-endpoints after its repair, against -47.8 ps on 63. r13's routed tile lost
-20 ps of hold margin in shift; repairing hold to 30 ps at global routing did
-not converge on r16's tree (7,666 buffers in 78 minutes, stalled at
--12.1 ps on one endpoint), so global routing repairs to the tree stage's 15 ps
-again at both levels, and routed hold misses are left to the ECO stage. The
-ECO stage after routing
-([doc/eco.rst](doc/eco.rst)), which now also repairs slew, took r12's routed
-tile from -54.9 to -46.7 ps before routing, but its detailed route costs
-about a first route, so the build leaves it out unless `ECO_ROUNDS` is set.
+left edge's crossing-height product, held 775 ps of logic; the Booth digits
+now formed a stage ahead remove it ([r13 to r15](runs/r13_edge_digits.rst)).
+The tree is built on an M5 estimate of its wires ([tile
+tree](runs/tile_tree.rst)), and since global routing routes the nets into
+registers and gates on M1 to M4, the flow times the built tree on M3 for the
+useful skew step and the repair. With both, r18's routed tile misses setup
+by 18.9 ps, led by the table slots' clock gate enables: the write decode
+(533 ps) reaches gates that the tree clocks 184 ps before the launching
+register, through an `OAI21x1` whose 65 ps slew costs the gate 73 ps of
+setup. Global routing repairs hold to the tree stage's 15 ps at both levels
+(30 ps did not converge on r16's tree), and routed misses are left to the
+ECO stage after routing ([doc/eco.rst](doc/eco.rst)), which the build leaves
+out unless `ECO_ROUNDS` is set. The Vt stage now keeps the slew at the pins
+that a swapped cell drives 10% under the limit (r18's slew misses).
 
 At the top, the late port registers now hang on feeds of their own and long
 leaf nets are split ([top port clock](runs/top_port_clock.rst)), the SRAM
