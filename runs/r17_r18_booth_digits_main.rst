@@ -124,9 +124,11 @@ pins over the slew limit          0                            0
 
 231 nets were routed again. The detailed router worked over the whole die
 for them: its first pass took 28 min and left 1,456 violations, the second
-798; it was still in its third pass when this record was written, so the
-ECO's routed result is not measured, and the build still leaves the stage
-out.
+798. In its third pass, at 05:48, it stopped with DRT-1231 (``Pin
+u_prep.height_mantissa3\[6\]$_DFF_P_/D does not have access point``), and the
+stage ended with that error: its retry, which removes such a net's wires and
+routes again, did not take it up. Why was not looked at. The ECO's routed
+result is therefore not measured, and the build still leaves the stage out.
 
 Vt stage and final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,8 +25,9 @@ over the limit on 36 pins (0.338 ns behind one placement buffer that the Vt
 stage had taken to RVT) ([r17 and r18](runs/r17_r18_booth_digits_main.rst)).
 The ECO stage after routing, run on a copy of r18's routed tile, repaired
 setup to -0.65 ps on one endpoint before routing (108 cells resized or
-added); its detailed route of the 231 changed nets had not ended when this
-was written, so the build still leaves it out.
+added); its detailed route of the 231 changed nets stopped in its third
+pass on a pin without an access point (DRT-1231), which the stage's retry
+did not take up, so the build still leaves it out.
 The previous RTL on the same flow (r17) still read -60.5 ps after the tree
 stage, on the left edge's crossing-height product that the Booth digits
 remove.
