@@ -127,8 +127,11 @@ for them: its first pass took 28 min and left 1,456 violations, the second
 798. In its third pass, at 05:48, it stopped with DRT-1231 (``Pin
 u_prep.height_mantissa3\[6\]$_DFF_P_/D does not have access point``), and the
 stage ended with that error: its retry, which removes such a net's wires and
-routes again, did not take it up. Why was not looked at. The ECO's routed
-result is therefore not measured, and the build still leaves the stage out.
+routes again, did not take it up. The session's last line reads ``Error:
+eco.tcl, 207 DRT-1231``, so the error that reached the script carried the
+code without the pin's name, which the retry reads from the message. The
+ECO's routed result is therefore not measured, and the build still leaves
+the stage out.
 
 Vt stage and final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
