@@ -31,8 +31,11 @@ module rast_tile_table #(
     end
   end
 
-  // The tail select depends only on the count and the read, so the late
-  // write request reaches only the clock gates.
+  // The tail select depends only on the count and the read. A slot's clock
+  // runs on a read, and at the tail slot (the first empty one) whether or not
+  // a word is written: without a write the slot takes a word that is never
+  // read, since the count does not reach it. The late write request thus
+  // reaches only the count, and the clock gates' enables come from registers.
   assign tail = count - CW'(read);
 
   // QUEUE
@@ -51,7 +54,7 @@ module rast_tile_table #(
 
     rast_clock_gate u_gate (
       .clk         (clk),
-      .enable      (read || (write && at_tail)),
+      .enable      (read || count == CW'(k)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
