@@ -157,3 +157,25 @@ pipeline, with the proofs and benches named.
        digits in place of the mantissa; the other multiplier instances proved
        unchanged; tile unit bench, seeds 1 and 2, equal to the previous RTL's
        output bit for bit; ``make check-xstate``
+   * - The write request reaches the clock gate enables of the table slots.
+       In run r18 the enable of slot 8's gate
+       (``u_table.g_slot[8].u_gate.u_icg/ENA``) missed setup at SS by 18.9 ps
+       at sign-off. The path runs from
+       ``u_staging.g_slice[3].pointer_copy[0]`` through the sequencer's
+       start-row compare (533 ps of logic) to a gate that the tree clocks
+       184 ps before the launching register. Slot gate enables were 11 of the
+       32 failing endpoints.
+     - high
+     - A slot's gate opens on a read or when the count equals the slot's
+       index, so its enable comes from registers and the write request reaches
+       only the count. Without a write the tail slot takes ``write_entry``
+       anyway. That slot lies beyond the count and is never read, because the
+       sequencer reads only while the table holds an entry and every consumer
+       of the head entry is enabled by the read. Note that the tail slot's
+       clock now runs in every cycle without a read while the table is not
+       full.
+     - ``make check-table-gate`` (k-induction at 16 x 156 bits against the
+       previous table, with the head and every slot below the count equal,
+       and a proof that the sequencer never reads an empty table or fills it
+       past 16); tile unit bench, seeds 1 to 6. The change has not yet been
+       through a routed run.
