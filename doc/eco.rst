@@ -52,13 +52,21 @@ A mode with an endpoint below the threshold is repaired in the same session:
 - Cells that were added, resized or cloned are legalized while every other
   cell is locked. A threshold swap keeps the cell's footprint and pins, so
   such a cell keeps its place and its wires.
-- Every net whose pins changed, or that reaches a cell that was placed again,
-  loses its wires. The global router's incremental mode stops on a routed
-  database (GRT-0703), but a full run keeps every net that has wires and
-  routes only the others, and the detailed router then routes them.
-- Where the detailed router stops because a pin of an untouched net has lost
-  its access point beside a new cell (DRT-1231), that net's wires are removed
-  too and the router runs again, up to five times.
+- Every signal net then loses its wires, and the level is routed again from
+  a new global route with the route stage's layer adjustments and arguments.
+  An earlier form of the stage removed only the wires of the nets that the
+  repair touched, and kept the rest. On r18's routed tile its detailed route
+  did not converge: about 770 metal spacing and end-of-line markers on M1 and
+  M2 stayed through three passes, and the router's own check finds the same
+  kind of marker on the routed database away from every change (28 in one
+  box of 14 by 22 um, before and after the repair alike). It then stopped
+  with DRT-1231 on a pin that no change was near. A route from scratch is
+  what the route stage does, and it converged there. On a copy of r18's
+  routed tile (run e19, 8 threads, beside another detailed route) the
+  stage's repair reached -0.65 ps before routing; its detailed route left
+  16,543 violations after the first pass and 2,144 after the second, and was
+  stopped in the third because the two routes together filled the memory.
+  A routed repair has therefore still not been run to its end.
 - Antennas are checked and repaired, fillers are placed again, and the
   database is written. The cells that changed are listed in
   ``5_4_eco_ROUND_MODE_cells.txt`` beside the level's reports.
@@ -71,9 +79,9 @@ shift mode's misses as well. Rounds repeat while one of them repairs, up to
 with both modes' figures on the final database.
 
 Each repair routes the whole level again, at about the time and memory of its
-first detailed route, so the build leaves the stage out unless ``ECO_ROUNDS``
-is set (``make flow-tile-final ECO_ROUNDS=1``). A routed repair has not yet
-been run to its end.
+first detailed route. ``TILE_ECO_ROUNDS`` and ``TOP_ECO_ROUNDS`` bound the
+rounds of each level (both default to ``ECO_ROUNDS``, which is 0, so that the
+build leaves the stage out).
 
 Margins
 -------

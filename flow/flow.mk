@@ -56,7 +56,7 @@ flow-tile-place:
 # the GDS
 flow-tile-final: flow-tile-place
 	$(call flow_stages,rast_tile,$(FLOW_ROUTE_STAGES),$(ORFS_TILE))
-	$(if $(filter-out 0,$(ECO_ROUNDS)),$(call flow_step,rast_tile,eco,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_RESULTS)/5_4_eco.odb))
+	$(if $(filter-out 0,$(TILE_ECO_ROUNDS)),$(call flow_step,rast_tile,eco,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_RESULTS)/5_4_eco.odb))
 	$(call flow_step,rast_tile,fill,$(ORFS_TILE) 6_1_fill $(TILE_RESULTS)/6_1_fill.sdc)
 	$(call flow_step,rast_tile,vt,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TILE_RESULTS)/6_1_vt_swaps.txt)
 	$(call flow_step,rast_tile,finish,$(ORFS_TILE) finish)
@@ -149,7 +149,7 @@ flow-top-place: flow-tile-early-abstract
 flow-top-final: flow-top-place flow-tile-abstract
 	cmp $(TILE_EARLY)/rast_tile.lef $(TILE_RESULTS)/rast_tile.lef
 	$(call flow_stages,rast_top,cts grt route,$(ORFS_TOP))
-	$(if $(filter-out 0,$(ECO_ROUNDS)),$(call flow_step,rast_top,eco,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_RESULTS)/5_4_eco.odb))
+	$(if $(filter-out 0,$(TOP_ECO_ROUNDS)),$(call flow_step,rast_top,eco,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_RESULTS)/5_4_eco.odb))
 	$(call flow_step,rast_top,fill,$(ORFS_TOP) 6_1_fill $(TOP_RESULTS)/6_1_fill.sdc)
 	$(call flow_step,rast_top,vt,$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_RESULTS)/6_1_vt_swaps.txt)
 	$(call flow_step,rast_top,finish,$(ORFS_TOP) finish)
@@ -192,6 +192,8 @@ flow-ci:
 # Each repair routes the whole level again (about a first route's time and
 # memory), so the stage is left out of the build unless ECO_ROUNDS is set.
 ECO_ROUNDS ?= 0
+TILE_ECO_ROUNDS ?= $(ECO_ROUNDS)
+TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_THRESHOLD ?= 1
@@ -201,10 +203,10 @@ ECO_SETTINGS = RAST_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RAST_ECO_HOLD_MARGIN=$(
 
 define flow_eco
 $(2)/5_4_eco.odb: $(2)/5_3_fillcell.odb $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_rounds.sh
-	$(FLOW_DIR)/scripts/eco_rounds.sh $(1) $(2) $(ECO_ROUNDS) $(3) $(ECO_SETTINGS)
+	$(FLOW_DIR)/scripts/eco_rounds.sh $(1) $(2) $(4) $(3) $(ECO_SETTINGS)
 endef
-$(eval $(call flow_eco,rast_tile,$(TILE_RESULTS),$(ORFS_TILE)))
-$(eval $(call flow_eco,rast_top,$(TOP_RESULTS),$(ORFS_TOP)))
+$(eval $(call flow_eco,rast_tile,$(TILE_RESULTS),$(ORFS_TILE),$(TILE_ECO_ROUNDS)))
+$(eval $(call flow_eco,rast_top,$(TOP_RESULTS),$(ORFS_TOP),$(TOP_ECO_ROUNDS)))
 
 # VT RECOVERY
 # A stage between fill and the final report. The routed, filled database is

@@ -156,54 +156,70 @@ puts "eco: round $round $mode, [llength $changed] cells added or resized ($added
 report_figures "after repair, before routing"
 
 # WIRES
-# Every net whose pins changed, or that reaches a cell that was added,
-# resized or moved, loses its wires and is routed again.
-set rerouted {}
+# Every signal net loses its wires and the whole level is routed again, as
+# the route stage routes it. A detailed route that keeps the untouched wires
+# of a database read back from disk did not converge on the tile (r18's copy:
+# about 770 metal spacing and end-of-line markers on M1 and M2 stayed through
+# its first three passes, and the same markers are found by the router's
+# check on the routed database, away from any change), and it stopped with
+# DRT-1231 on a pin that no change was near. The nets that the repair touched
+# are counted for the record.
+set touched {}
 foreach inst $placed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
 }
+set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
-    dict set rerouted $name $net
+  if {[$net isSpecial]} {
+    continue
   }
-}
-dict for {name net} $rerouted {
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set touched $name 1
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  incr rerouted
 }
-puts "eco: round $round $mode, [dict size $rerouted] nets to route again"
+puts "eco: round $round $mode, [dict size $touched] nets touched by the repair,\
+  $rerouted nets routed again"
 
-# The global router keeps every net that has wires, and its incremental mode
-# stops on a routed database (GRT-0703), so a full run routes the nets left
-# without wires.
-global_route -verbose
+# GLOBAL ROUTING
+# The route stage's layer adjustments and arguments
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+set access_args {}
+foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    lappend access_args $flag $::env($name)
+  }
+}
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_${round}_${mode}_congestion.rpt
 
 # DETAILED ROUTING
-# A pin of an untouched net can lose its access point beside a new cell, and
-# the router then stops with DRT-1231. That net's wires are removed as well and
-# the router runs again.
+# The error that reaches this script carries only the message's number, so a
+# stop is reported with the router's own line from its log.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_${mode}_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 {*}$access_args]
+foreach {name flag} {OR_SEED -or_seed OR_K -or_k} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    lappend route_args $flag $::env($name)
   }
-  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error $message
-  }
-  puts "eco: round $round $mode, $pin_name has no access point, its net is routed again"
-  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
+set route_log $::env(LOG_DIR)/eco_${round}_${mode}_route.log
+if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+  set stream [open $route_log]
+  set lines [lsearch -all -inline [split [read $stream] "\n"] {*ERROR*}]
+  close $stream
+  error "eco: round $round $mode, detailed route stopped: $message [join $lines {; }]"
 }
 if {[repair_antennas]} {
   detailed_route {*}$route_args
