@@ -66,7 +66,12 @@ A mode with an endpoint below the threshold is repaired in the same session:
   stage's repair reached -0.65 ps before routing; its detailed route left
   16,543 violations after the first pass and 2,144 after the second, and was
   stopped in the third because the two routes together filled the memory.
-  A routed repair has therefore still not been run to its end.
+  On a copy of r20's routed tile (run e20, 8 threads) one round took the
+  stage's functional setup at SS from -44.1 ps (294 endpoints) to -3.7 ps
+  before routing (702 cells added or resized) and to -8.0 ps after the
+  route, which converged to no violations; the round took 57 minutes.
+  Sign-off on the filled, recovered and streamed result read setup -7.8 ps
+  on 8 endpoints (TNS -0.028 ns), every other group passing.
 - Antennas are checked and repaired, fillers are placed again, and the
   database is written. The cells that changed are listed in
   ``5_4_eco_ROUND_MODE_cells.txt`` beside the level's reports.
@@ -80,8 +85,8 @@ with both modes' figures on the final database.
 
 Each repair routes the whole level again, at about the time and memory of its
 first detailed route. ``TILE_ECO_ROUNDS`` and ``TOP_ECO_ROUNDS`` bound the
-rounds of each level (both default to ``ECO_ROUNDS``, which is 0, so that the
-build leaves the stage out).
+rounds of each level: the tile takes one round, and the top, whose rounds
+have not been run, none (``ECO_ROUNDS``, 0).
 
 Margins
 -------

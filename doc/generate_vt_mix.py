@@ -79,6 +79,7 @@ def main():
     parser.add_argument("--work", type=pathlib.Path, default=pathlib.Path("build/flow"))
     parser.add_argument("--run", required=True, help="the run that made the reports")
     parser.add_argument("--output", type=pathlib.Path, default=pathlib.Path("doc/vt_mix.rst"))
+    parser.add_argument("--trial", action="store_true", help="the reports come from a trial on copies, not from a build")
     args = parser.parse_args()
 
     levels = {}
@@ -106,8 +107,12 @@ def main():
     out.append("Results")
     out.append("-------")
     out.append("")
-    out.append(f"The figures come from a trial of the stage on copies of run {args.run}'s routed")
-    out.append(RUN_NOTE)
+    if args.trial:
+        out.append(f"The figures come from a trial of the stage on copies of run {args.run}'s routed")
+        out.append(RUN_NOTE)
+    else:
+        out.append(f"The figures come from run {args.run}, a ``make signoff`` from a clean build, whose")
+        out.append(BUILD_NOTE)
     out.append("")
 
     # MIX
@@ -220,7 +225,9 @@ placement and routing stay, and only the GDS is streamed again.
 - In the functional session, every other SLVT cell and then every LVT cell is
   offered its next higher threshold (SLVT to LVT, then LVT to RVT), in order of
   the leakage that the swap saves at SS, in chunks of 5,000. A chunk's cells
-  whose pins all keep the margins below are swapped and the design is timed
+  whose pins all keep the margins below, and whose every load pin keeps its
+  slew within 90% of sign-off's 0.32 ns limit (288 ps, ``VT_SLEW_LIMIT`` and
+  ``VT_SLEW_MARGIN`` in ``flow/flow.mk``), are swapped and the design is timed
   again. Of those that then miss a margin, the half that saves least is
   swapped back, and so on until none misses. A second sweep offers the cells
   swapped back once more, and a last pass checks every swapped cell again.
@@ -271,6 +278,11 @@ margin. No swap can consume a period on a path that closes at speed, and the
 check after the stage times shift mode again.
 """
 
+BUILD_NOTE = """stage ran on the routed and filled databases (``6_1_fill.odb``) of both
+levels; the top was built against the tile's views written after the tile's
+stage. The top's figures rest on the tile views and on the SRAM's
+typical-only model, so they are estimates."""
+
 RUN_NOTE = """and filled databases (``6_1_fill.odb``) of both levels. The top's stage
 read the tile views of that run, because the trial did not rebuild the top
 against the recovered tile; ``make signoff`` builds the top against the tile's
@@ -280,9 +292,9 @@ the SRAM's typical-only model, so they are estimates."""
 TEXT_END = """The column add-saturate loop, the feeder buses and the offset and threshold
 fan-out are where the requirements expect recovery to find its least slack.
 The stage may spend their slack down to the margins, as on the column loop,
-and keeps every cell whose paths have less. The tile's offset and threshold
-fan-out misses setup before the stage already, so its cells keep their
-thresholds. No cell's threshold is pinned by hand.
+and keeps every cell whose paths have less. A group whose paths miss setup
+before the stage keeps its cells' thresholds. No cell's threshold is pinned
+by hand.
 
 The stage cannot mend what is missed before it: the setup and hold misses in
 the table are those of the routed databases, and the stage leaves each no

@@ -190,9 +190,11 @@ flow-ci:
 # while one repairs, up to ECO_ROUNDS, and fill reads the last database as
 # 5_route.odb. Margins and threshold are in ps and derived in doc/eco.rst.
 # Each repair routes the whole level again (about a first route's time and
-# memory), so the stage is left out of the build unless ECO_ROUNDS is set.
+# memory). The tile takes one round: on a copy of r20's routed tile (e20) it
+# took sign-off's setup from -43.5 ps on 283 endpoints to -7.8 ps on 8 in
+# 57 minutes on 8 threads. The top's rounds have not been run.
 ECO_ROUNDS ?= 0
-TILE_ECO_ROUNDS ?= $(ECO_ROUNDS)
+TILE_ECO_ROUNDS ?= 1
 TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5

@@ -305,3 +305,25 @@ a run reaches those stages. Records of the runs follow the table.
      -
      -
      - drop on VSS 2.97 to 1.36% (estimate)
+   * - `r20 <r20_make_signoff.rst>`__
+     - tile, top
+     - 57abbfd (table slots' gates on a read or at the tail slot)
+     - one clean ``make signoff``, 3 h 04 min: both levels to GDS, Vt stage, views, sign-off (tile: 26 groups pass, slack open; top: 24 pass), checks
+     - tile -43.5 (283 endpoints); top -9.0 (3, estimate)
+     - tile -1.89; top -0.013
+     - tile met; top -8.1 ps at FF in func, -21.2 ps at FF in shift
+     - none
+     - 0 at both levels
+     - tile 67,901 (SLVT 9.8%, RVT 69.4%); top's own 53,977 (1.9%, 76.3%)
+     - dies as r07 (frozen)
+   * - `e20 <r20_make_signoff.rst>`__
+     - tile
+     - as r20
+     - one ECO round (full reroute) on a copy of r20's routed tile, then fill, Vt, final report, views, sign-off: 26 groups pass, slack open
+     - tile -7.8 (8 endpoints)
+     - tile -0.028
+     - met
+     - none
+     - 0
+     -
+     - dies as r07 (frozen)

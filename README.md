@@ -15,36 +15,29 @@ transfer.
 The picture is the flow's own final routing image (OpenROAD-flow-scripts'
 final report) of run r12, copied as it was written.
 
-The design is not signed off. Its RTL is frozen (below), with four changes
-since, the last the tile edge's Booth digits. The tile's latest routed
-build, r18 (the Booth digits on the current flow, from r16's placement and
-tree stage), reads in sign-off's slack, clocks and electrical groups: setup
--18.9 ps at SS on 32 endpoints (TNS -0.26 ns; the table slots' clock gate
-enables and two columns' `code_q`), every hold and clock item met, and slew
-over the limit on 36 pins (0.338 ns behind one placement buffer that the Vt
-stage had taken to RVT) ([r17 and r18](runs/r17_r18_booth_digits_main.rst)).
-The ECO stage after routing, run on a copy of r18's routed tile, repaired
-setup to -0.65 ps on one endpoint before routing (108 cells resized or
-added); its detailed route of the 231 changed nets stopped in its third
-pass on a pin without an access point (DRT-1231), which the stage's retry
-did not take up, so the build still leaves it out.
-The previous RTL on the same flow (r17) still read -60.5 ps after the tree
-stage, on the left edge's crossing-height product that the Booth digits
-remove.
-
-The top was last routed in r12, on r12's tile views, and sign-off's timing,
-clock, electrical, drop and macro groups ran on it: its drop, clock slew and
-macros pass, and setup (-22.0 ps), hold (-8.6 ps), slew on 11 pins and port
-register skew (45.5 ps against 44.4) are open, as the table and
-`signoff/pending` show. Its flow now repairs to wider margins (r16: +20.0 ps
-at global route), which no routed top has measured yet. With the Booth
-digits, the top's mutant draw depends on two proofs at the sign-off command's
-CPU limit (RTL freeze, below), so a top sign-off can fail on mutants alone.
+The design is not signed off. Its RTL is frozen (below), with five changes
+since, the last the table slots' clock gates. Run r20 is one clean `make
+signoff` of `57abbfd`, both levels from synthesis to GDS, sign-off and the
+project's checks in 3 h 04 min ([r20 and e20](runs/r20_make_signoff.rst)).
+The tile passes 26 of sign-off's groups, mutants and DRC and LVS among them,
+and misses setup by 43.5 ps at SS on 283 endpoints (the table slots' words
+from the staging read mux, and the columns' `code_q` from the left edge,
+both launched after their gated capture clocks). One ECO round on a copy of
+that routed tile (e20) took sign-off to -7.8 ps on 8 endpoints with every
+other group passing; the build now takes that round, which no clean build
+has run yet. The top, on r20's tile views, passes 24 groups (its mutant
+draw, electrical, drop and DRC among them) and misses setup by 9.0 ps,
+hold by up to 21.2 ps at FF in shift, port register skew (61.1 ps against
+44.4) and clock slew at one pin (82.3 ps at TT); its `rtl` check fails on
+the multiplier's two unpaired registers. Its figures are estimates on the
+SRAM's typical model. `signoff/pending` lists every open item with its r20
+figure. The tables below still give earlier runs' figures where r20 is not
+named.
 
 ## RTL freeze
 
 The RTL is frozen at commit `eb3af77`. A later RTL change needs a reason from
-a report, a review or a failing test. Four have been made since:
+a report, a review or a failing test. Five have been made since:
 
 - Each feeder compares against its own register of the new word's start row
   (`d651387`), because the binner's word bus crossed the die into the compare
@@ -68,6 +61,13 @@ a report, a review or a failing test. Four have been made since:
   bit ([r13 to r15](runs/r13_edge_digits.rst), `doc/design_review.rst`,
   "Changes after the RTL freeze"). On the same flow, r17 with the previous
   RTL still read -60.5 ps on that path after the tree stage.
+- Each table slot's clock gate opens on a read or at the tail slot, from
+  registers only (`ac86309`), because r18's sign-off missed setup on 11
+  slots' gate enables (-19.0 ps), which the write request reached after
+  533 ps of staging compare. `make check-table-gate` proves by k-induction
+  that the head and every slot below the count equal those of the previous
+  table, that the sequencer never reads it empty and that the count stays at
+  most 16. In r20 the gates are off the failing paths.
 
 With the Booth digits, the top's mutant draw moved, and two of its mutants
 (15 and 18) are equivalent but their proofs take about as long as the
