@@ -45,6 +45,12 @@ A mode with an endpoint below the threshold is repaired in the same session:
   slews up to 22 ps above the flow's last estimate), setup is repaired to the
   setup margin, then hold to the hold margin at both corners without taking
   setup below 0.
+- The functional session's hold repair also times the scan flops' SI pins,
+  which the functional constraints disable and the shift mode times. Hold at
+  SI depends only on the clock tree and the chain's wires, which both modes
+  share at each corner, and the SI check has no condition on SE. The misses
+  of both modes are then repaired under one new route, where a shift session
+  would route the level a second time.
 - repair_timing estimates the nets that it changes from placement, and every
   other net keeps its extracted parasitics. On a routed database it would
   otherwise rebuild a changed net's global route from its wires, and that
@@ -91,8 +97,38 @@ with both modes' figures on the final database.
 
 Each repair routes the whole level again, at about the time and memory of its
 first detailed route. ``TILE_ECO_ROUNDS`` and ``TOP_ECO_ROUNDS`` bound the
-rounds of each level: the tile takes one round, and the top, whose rounds
-have not been run, none (``ECO_ROUNDS``, 0).
+rounds of each level; both take one (``ECO_ROUNDS``, 1).
+
+Clock feeds at the top
+----------------------
+
+The top's tree stage (``flow/scripts/top_post_cts.tcl``) feeds each tile's
+clock pin and each group of late port registers through an inverter chain
+from a root buffer at the clock port, with delay buffers (``BUFx4f``) at the
+root end, and sets their count against the registers' mean arrival on
+placement estimates. The tree is mostly wire and the feeds mostly cells, so
+routing moves the two apart: r20's routed top read port register skew of
+61.1 ps against 44.4 ps (``u_row_join.full1_q[3]`` at 594.5 ps, mean 533.4
+ps), where the same flow's global routing had read the port registers within
+-26.7 to +37.8 ps on r11's placement.
+
+With ``RAST_ECO_CLOCK_TRIM`` set (the top's configuration), the functional
+session of the first round runs ``flow/scripts/eco_clock_trim.tcl`` on the
+routed, extracted timing before its repair, and goes on to the repair and
+the route even where no endpoint misses. It finds each feed by its first
+inverter (``clkbuf_port_0_GROUP``, ``clkbuf_feed_0_TILE``) and walks the
+chain of delay buffers back to the root net. By the tree stage's rules, a
+port register group's count changes by the sum of its mean late offset at SS
+and its mean early offset at FF from the registers' means, divided by one
+delay buffer's delay at SS plus its delay at FF; a tile's count changes by
+its pin's late arrival at SS plus the tile view's insertion (the middle of
+its clock tree paths) less the registers' late mean, divided by one buffer's
+delay at SS. The delays are read from the chain's first buffer. Buffers are
+cut from the tail of the chain, or added beside its last one, and the new
+ones are legalized and routed with the repair's cells. Every feed's offsets
+are printed before and after on lines that begin with ``eco clock trim``;
+the figures after are estimates, since the changed nets have no extraction
+until the route.
 
 Margins
 -------

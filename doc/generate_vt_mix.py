@@ -250,6 +250,10 @@ placement and routing stay, and only the GDS is streamed again.
   offered again. These cells are not offered to the recovery. A threshold
   swap moves no wire, so the rescue closes the last few picoseconds of setup
   on a routed level without routing it again.
+- A cell whose input is driven by a cell with less than the hold margin and
+  1 ps of shift hold before the stage keeps its master: a higher threshold
+  lowers its input capacitance and speeds up its driver on every path, and
+  the recovery times shift mode only before the swaps.
 - Then every other SLVT cell and then every LVT cell is
   offered its next higher threshold (SLVT to LVT, then LVT to RVT), in order of
   the leakage that the swap saves at SS, in chunks of 5,000. A chunk's cells
@@ -342,8 +346,13 @@ where a mode's worst slack ends below its margin and below its figure
 before. It times each mode with three corners loaded, which reads port and
 clock-crossing paths up to about 3.3 ps away from sign-off's one corner a
 session. In r21b it failed: shift hold at FF read 3.03 ps before and 2.96 ps
-after in the stage, on a path between two registers that the stage did not
-swap, which sign-off reads at 4.985 ps.
+after in the stage, from ``u_left_edge.high_fraction2[0]`` into
+``high_scaled1[8]``'s SI, which sign-off reads at 4.985 ps. Neither register
+was swapped; one of the launching register's loads (``_101833_``) went from
+SLVT to RVT, and its lower input capacitance sped the register up. The
+recovery now keeps the cells driven by a cell whose shift hold before the
+stage is under the hold margin and 1 ps; on r21b's filled tile (t22v) that
+kept 4 cells, the shift hold stayed at 3.03 ps and the comparison passed.
 """
 
 if __name__ == "__main__":

@@ -192,9 +192,11 @@ flow-ci:
 # Each repair routes the whole level again (about a first route's time and
 # memory). The tile takes one round: on a copy of r20's routed tile (e20) it
 # took sign-off's setup from -43.5 ps on 283 endpoints to -7.8 ps on 8 in
-# 57 minutes on 8 threads. The top's rounds have not been run.
-ECO_ROUNDS ?= 0
-TILE_ECO_ROUNDS ?= 1
+# 57 minutes on 8 threads. The top takes one round too, whose functional
+# session first sets its clock feeds' delay buffers on the routed timing
+# (eco_clock_trim.tcl) and repairs hold at the scan inputs with the rest.
+ECO_ROUNDS ?= 1
+TILE_ECO_ROUNDS ?= $(ECO_ROUNDS)
 TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
@@ -204,7 +206,8 @@ ECO_SETTINGS = RAST_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RAST_ECO_HOLD_MARGIN=$(
   RAST_ECO_THRESHOLD=$(ECO_THRESHOLD) RAST_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 
 define flow_eco
-$(2)/5_4_eco.odb: $(2)/5_3_fillcell.odb $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_rounds.sh
+$(2)/5_4_eco.odb: $(2)/5_3_fillcell.odb $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_rounds.sh \
+  $(FLOW_DIR)/scripts/eco_clock_trim.tcl
 	$(FLOW_DIR)/scripts/eco_rounds.sh $(1) $(2) $(4) $(3) $(ECO_SETTINGS)
 endef
 $(eval $(call flow_eco,rast_tile,$(TILE_RESULTS),$(ORFS_TILE),$(TILE_ECO_ROUNDS)))

@@ -110,6 +110,9 @@ export RAST_PORT_CLOCKS ?= clk
 export RAST_PORT_WINDOW ?= 25
 export RAST_CLOCK_LEAF_SPAN ?= 40
 export POST_CTS_TCL = $(RAST_FLOW)/scripts/top_post_cts.tcl
+# The ECO stage after routing sets the feeds' delay buffers again on the
+# routed timing (eco_clock_trim.tcl).
+export RAST_ECO_CLOCK_TRIM = 1
 
 # ROUTING
 # Global routing repairs hold to HOLD_SLACK_MARGIN, as the tree stage does.

@@ -70,7 +70,11 @@ proc report_figures {label} {
 }
 
 set misses [report_figures before]
-if {$misses == 0 || !$::env(RAST_ECO_REPAIR)} {
+# The top's clock feeds are trimmed in the functional session of the first
+# round (eco_clock_trim.tcl), which therefore goes on to route.
+set trim [expr {[info exists ::env(RAST_ECO_CLOCK_TRIM)] && $::env(RAST_ECO_CLOCK_TRIM)
+  && $mode eq "func" && $round == 1 && $::env(RAST_ECO_REPAIR)}]
+if {$misses == 0 && !$trim || !$::env(RAST_ECO_REPAIR)} {
   puts "eco: round $round $mode, $misses endpoints below $threshold ps, no repair"
   exit
 }
@@ -98,6 +102,11 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+if {$trim} {
+  source [file join [file dirname [info script]] eco_clock_trim.tcl]
+  report_figures "after the clock trim"
+}
+
 # repair_timing times a changed net of a routed design on a global route that
 # it rebuilds from the net's wires, and stops where these miss a pin's grid
 # cell (RSZ-0074). The changed nets are estimated from placement instead, and
@@ -109,7 +118,18 @@ proc design_is_routed {args} {
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(RAST_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
+# The functional constraints disable the scan flops' SI checks, which the
+# shift mode times. Hold at SI depends only on the clock tree, which both
+# modes share at each corner, so the functional session repairs SI hold too,
+# and a shift session after it need not route the level again. The SI check
+# has no condition on SE, so the case analysis on scan enable leaves it timed.
+if {$mode eq "func"} {
+  unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+if {$mode eq "func"} {
+  set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+}
 rename design_is_routed {}
 rename design_is_routed_check design_is_routed
 

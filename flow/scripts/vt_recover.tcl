@@ -62,6 +62,31 @@ proc on_clock_net {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+# A higher-threshold cell has less input capacitance, so the cells that drive
+# it get faster on all their paths. The rule below times those drivers in the
+# functional session only. In shift mode, a driver with less than the hold
+# margin and 1 ps of hold before the stage keeps its loads' thresholds: on
+# r21b's tile, a load swapped from SLVT to RVT took a register's shift hold
+# at FF from 3.03 to 2.96 ps (u_left_edge.high_fraction2[0] into
+# high_scaled1[8]/SI).
+proc drives_near_shift_hold {inst} {
+  global hold_margin shift
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    if {[dict exists $shift $name] && [lindex [dict get $shift $name] 1] < $hold_margin + 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set candidates {}
 set kept [dict create clock 0 dont_touch 0 shift 0]
 foreach inst [$block getInsts] {
@@ -82,7 +107,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set shift_slack [dict get $shift [$inst getName]]
-  if {[lindex $shift_slack 0] < $shift_reserve || [lindex $shift_slack 1] < $hold_margin} {
+  if {[lindex $shift_slack 0] < $shift_reserve || [lindex $shift_slack 1] < $hold_margin
+      || [drives_near_shift_hold $inst]} {
     dict incr kept shift
     continue
   }
