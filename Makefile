@@ -105,10 +105,12 @@ checks: check-scan-tile check-scan-top check-scan-enable check-table-gate check-
 
 # VT MIX NOTES
 # Written from the Vt recovery stage's reports of both levels. VT_RUN names
-# the run that made them.
+# the run that made them; VT_DOC_ARGS = --by-steps where the run took the
+# build's steps one by one rather than one make signoff.
 VT_RUN ?= $(error name the run that made the reports, e.g. VT_RUN=r12)
+VT_DOC_ARGS ?=
 vt-doc:
-	$(PYTHON) doc/generate_vt_mix.py --work build/flow --run "$(VT_RUN)" --output doc/vt_mix.rst
+	$(PYTHON) doc/generate_vt_mix.py --work build/flow --run "$(VT_RUN)" $(VT_DOC_ARGS) --output doc/vt_mix.rst
 
 # HAND-OFF
 # The views of both levels into build/views, then the checks on the top's

@@ -45,12 +45,12 @@ A mode with an endpoint below the threshold is repaired in the same session:
   slews up to 22 ps above the flow's last estimate), setup is repaired to the
   setup margin, then hold to the hold margin at both corners without taking
   setup below 0.
-- The functional session's hold repair also times the scan flops' SI pins,
-  which the functional constraints disable and the shift mode times. Hold at
-  SI depends only on the clock tree and the chain's wires, which both modes
-  share at each corner, and the SI check has no condition on SE. The misses
-  of both modes are then repaired under one new route, where a shift session
-  would route the level a second time.
+- The functional session repairs no SI hold, since the functional
+  constraints disable the scan flops' SI checks; the shift session repairs
+  those. A form of the stage that enabled the SI checks again for the
+  functional session's hold repair (``unset_disable_timing``) was run in r22
+  at the top: its repair listed no SI endpoint, and the shift session then
+  repaired 209 endpoints and routed the top a second time. It was removed.
 - repair_timing estimates the nets that it changes from placement, and every
   other net keeps its extracted parasitics. On a routed database it would
   otherwise rebuild a changed net's global route from its wires, and that

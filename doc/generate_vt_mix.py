@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--run", required=True, help="the run that made the reports")
     parser.add_argument("--output", type=pathlib.Path, default=pathlib.Path("doc/vt_mix.rst"))
     parser.add_argument("--trial", action="store_true", help="the reports come from a trial on copies, not from a build")
+    parser.add_argument("--by-steps", action="store_true",
+                        help="the reports come from a build carried through its own steps, not one make signoff")
     args = parser.parse_args()
 
     levels = {}
@@ -120,6 +122,10 @@ def main():
     elif all(figures is None for figures in levels["rast_top"]["figures"].values()):
         out.append(f"The figures come from run {args.run}, whose stage ran on the routed and filled")
         out.append(TILE_NOTE)
+    elif args.by_steps:
+        out.append(f"The figures come from run {args.run}, whose levels were taken through the build's own")
+        out.append("steps one by one rather than in one ``make signoff``, and whose")
+        out.append(BUILD_NOTE)
     else:
         out.append(f"The figures come from run {args.run}, a ``make signoff`` from a clean build, whose")
         out.append(BUILD_NOTE)

@@ -194,7 +194,9 @@ flow-ci:
 # took sign-off's setup from -43.5 ps on 283 endpoints to -7.8 ps on 8 in
 # 57 minutes on 8 threads. The top takes one round too, whose functional
 # session first sets its clock feeds' delay buffers on the routed timing
-# (eco_clock_trim.tcl) and repairs hold at the scan inputs with the rest.
+# (eco_clock_trim.tcl). A mode that misses after the functional session's
+# route is repaired and routed again in its own session (r22's top: the
+# shift mode, 58 min more).
 ECO_ROUNDS ?= 1
 TILE_ECO_ROUNDS ?= $(ECO_ROUNDS)
 TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)

@@ -118,18 +118,7 @@ proc design_is_routed {args} {
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(RAST_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
-# The functional constraints disable the scan flops' SI checks, which the
-# shift mode times. Hold at SI depends only on the clock tree, which both
-# modes share at each corner, so the functional session repairs SI hold too,
-# and a shift session after it need not route the level again. The SI check
-# has no condition on SE, so the case analysis on scan enable leaves it timed.
-if {$mode eq "func"} {
-  unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-if {$mode eq "func"} {
-  set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-}
 rename design_is_routed {}
 rename design_is_routed_check design_is_routed
 
