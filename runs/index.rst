@@ -349,3 +349,25 @@ a run reaches those stages. Records of the runs follow the table.
      - 0 (deck on 36 of 169 windows); LVS passes
      - tile 68,100 (SLVT 10.2%, RVT 69.2%)
      - dies as r07 (frozen)
+   * - `t22v <r22_top_on_passing_tile.rst>`__
+     - tile
+     - as r20 (r21's routed tile; Vt stage of ``5da99c8``)
+     - Vt stage, final report, GDS, views and sign-off on a copy of r21's filled tile: SIGNOFF PASS, 27 groups
+     - tile +0.40 (sign-off)
+     - 0
+     - met: +12.6 ps func, +5.1 ps shift at FF (sign-off)
+     - none
+     - 0; LVS passes
+     - tile 68,100 (SLVT 10.2%, RVT 69.2%)
+     - dies as r07 (frozen)
+   * - `r22 <r22_top_on_passing_tile.rst>`__
+     - top
+     - as r20 (``9eaa634``; from the ECO round on, ``5da99c8``)
+     - the top from synthesis on t22v's tile views, with its ECO round (clock trim, a route for each mode), Vt stage, GDS, sign-off, views and checks: SIGNOFF FAIL (mutant draw), open on hold, port skew and the rtl tool row
+     - top met at every corner (sign-off)
+     - 0
+     - -3.39 ps at FF in func and shift, 9 endpoints (sign-off)
+     - none
+     - 0 (deck on 344 windows); LVS passes
+     - top's own 54,203 (SLVT 1.8%, RVT 76.5%)
+     - dies as r07 (frozen)

@@ -13,29 +13,34 @@ transfer.
 ![rast_top after routing: two columns of four tiles, shown as their abstracts, with the SRAMs, the front end and the row join routed in the spine](doc/images/rast_top_routed.png)
 
 The picture is the flow's own final routing image (OpenROAD-flow-scripts'
-final report) of run r12, copied as it was written.
+final report) of run r22, copied as it was written.
 
 The design is not signed off. Its RTL is frozen (below), with five changes
-since, the last the table slots' clock gates. Run r20 is one clean `make
-signoff` of `57abbfd`, both levels from synthesis to GDS, sign-off and the
-project's checks in 3 h 04 min ([r20 and e20](runs/r20_make_signoff.rst)).
-Run r21 built the tile again from a clean clone with the ECO round in the
-build (one round: setup at SS from -47.85 to -7.85 ps), and r21b carried
-r21's routed tile through the Vt stage, whose new setup rescue takes the
-cells and registers on the last failing paths to a lower threshold without
-routing again (to +0.40 ps at SS in the stage's own timing), the final
-report, the views and the tile's sign-off ([r21 and
-r21b](runs/r21_tile_eco_rescue.rst)): SIGNOFF PASS at `rast_tile`, every group that applies passing (27), with setup +0.40 ps at SS, hold +12.6 ps in func and +5.0 ps in shift at FF, port register skew 36.7 ps, drop 0.66% and 18.61 mW. The project's comparison after the Vt stage (`make check-vt-stage`) fails on that build by 0.07 ps, on a shift hold path that its three-corner timing reads at 2.96 ps and sign-off at 4.99 ps; a failed comparison no longer stops the build before the views and sign-off. This machine ran every
-stage about twice as slowly as r20's, so r21 was stopped before the top's
-tree, and the top was not rebuilt on the new tile. The top, on r20's tile
-views, passes 24 groups (its mutant draw, electrical, drop and DRC among
-them) and misses setup by 9.0 ps, hold by up to 21.2 ps at FF in shift,
-port register skew (61.1 ps against 44.4) and clock slew at one pin
-(82.3 ps at TT); its `rtl` check fails on the multiplier's two registers
-that the command leaves unpaired (a `tool:` row, below). Its figures are
-estimates on the SRAM's typical model. `signoff/pending` lists every open
-item with its latest figure. The tables below still give earlier runs'
-figures where r20 or r21b is not named.
+since, the last the table slots' clock gates. The tile passes its sign-off:
+t22v carried r21's routed tile (a clean build of `35f1166` with one ECO
+round) through the Vt stage of `5da99c8`, the final report, the views and
+`signoff run --record`: SIGNOFF PASS at `rast_tile`, 27 groups, setup
++0.40 ps at SS, hold +12.6 ps in func and +5.1 ps in shift at FF, port
+register skew 36.7 ps, drop 0.66%, 18.61 mW, and `make check-vt-stage`
+passes ([r22 and t22v](runs/r22_top_on_passing_tile.rst); [r21 and
+r21b](runs/r21_tile_eco_rescue.rst)). r22 rebuilt the top from synthesis on
+t22v's tile views, with the top's first ECO round, whose new clock trim
+sets the tile and port-group feeds again on the routed timing (they came
+out of routing 14 to 74 ps late), then the Vt stage, GDS, sign-off, views
+and the project's checks. The top's sign-off is open on two items: hold at
+FF misses by 3.39 ps on 9 endpoints in both modes, left by the ECO round's
+shift-mode repair and route, and port register skew reads 45.2 ps against
+44.4 ps, on the row join's gated slices (early, which no feed reaches).
+Setup is met at every corner, clock slew at TT is met, and drop, LVS and
+gate-level simulation pass. The top's mutant draw caught 25 of 30 (the bar
+is 85%), a failed check listed in `signoff/pending`: its survivors lie in
+the tile's RTL as the top's bench runs it. The `rtl` check's multiplier
+registers stay a `tool:` row. The top's figures are estimates on the SRAM's
+typical model. On this machine one clean `make signoff` of both levels does
+not fit 6 hours (the tile alone takes about 5 hours), so r22 took the build's
+steps one by one. `signoff/pending` lists every open item with its latest
+figure. The tables below still give earlier runs' figures where r22 or t22v
+is not named.
 
 ## RTL freeze
 
@@ -120,15 +125,15 @@ its timing, power and drop are estimates.
 | tile cells at `AET_DEPTH` 16 | corrected plan about 61,000; size check at most 78,000 (1.5 times 52,000) | 61,687, met (60,985 before the prep stage's two added subtractors) | r12 (r07 to r11 before) |
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
 | placed setup at SS, ideal clocks | within about 5% of the period | tile -23.5 ps, top +10.6 ps | r12 |
-| setup slack at SS, tile | met | +0.40 ps (`u_prep.right_delta[3]` to `right_reciprocal3[12]`), met (r21: the ECO round took -47.85 to -7.85 ps; r20 without it -43.5 ps on 283 endpoints) | r21b sign-off ([r21 and r21b](runs/r21_tile_eco_rescue.rst)) |
-| setup slack at SS, top | met | -22.0 ps (42 endpoints into the feeders' placed flags and the binner's last rows, TNS -0.23 ns; r11 -31.9 ps on 4), missed | r12 sign-off (estimate) |
-| hold slack, tile | met | met in both modes: +12.6 ps in func and +5.0 ps in shift at FF | r21b sign-off |
-| hold slack, top | met | -8.6 ps at FF from row_ready into the row join (24 endpoints), -16.1 ps at SS in shift on one scan input; missed (r11 +0.2 ps) | r12 sign-off (estimate) |
-| flat timing across both levels | met | func SS setup -45.5 ps (inside the tiles); FF hold -14.6 ps in func and shift (the top's configuration registers into tile 6's inputs, which the top's sign-off reads at +0.2 ps through the views); shift SS met | r11 with the scan modes' constraints, `make check-flat-timing` |
+| setup slack at SS, tile | met | +0.40 ps (`u_prep.right_delta[3]` to `right_reciprocal3[12]`), met (r21: the ECO round took -47.85 to -7.85 ps, the Vt stage's rescue the rest) | t22v sign-off ([r22 and t22v](runs/r22_top_on_passing_tile.rst)); r21b read the same |
+| setup slack at SS, top | met | met at every corner and mode (the ECO round's routes left -83.3 ps in the Vt stage's timing, its rescue +7.8 ps) | r22 sign-off (estimate) |
+| hold slack, tile | met | met in both modes: +12.6 ps in func and +5.1 ps in shift at FF | t22v sign-off |
+| hold slack, top | met | -3.39 ps at FF in func and shift (9 endpoints, `u_front_end.u_splitter.run_word[98]` into `u_command.cmd_data[98]`), missed (r20: -21.2 ps) | r22 sign-off (estimate) |
+| flat timing across both levels | met | func SS setup -26.7 ps from `row_ready` (the flat session counts the port budget from a mean that includes the tiles' flops, 77 ps later than the top's own); across the tile ports met (+17.4 ps setup at SS, +2.7 ps hold at FF); FF hold -3.4 ps, the top's own miss; shift SS met | r22, `make check-flat-timing` |
 | slew at the register and gate pins | 0.32 ns | tile: 36 pins over at SS (0.338 ns) after the Vt stage took a 104-load buffer to RVT, missed; the stage now keeps slew 10% under the limit, and its new swap list gives no pin over in the project's own timing session (not yet through sign-off); top 0.342 ns on 11 pins at SS (r11: 2, r09: 74), missed | r18 sign-off and its Vt rerun; top r12 sign-off |
 | scan enable slew at placement | | tile 144.6 ps, top 136.3 ps (302.4 and 208.1 ps before) | r10 |
-| port register skew | 44.4 ps | tile 40.4 ps, met; top 45.5 ps on 4 of 569 registers, missed (r11: 76.8 ps) | r12 sign-off |
-| clock slew at TT | 60 ps | tile 22.4 ps, top 30.2 ps, met (r11 top: 70.3 ps on 29 pins) | r12 sign-off |
+| port register skew | 44.4 ps | tile 36.7 ps, met; top 45.2 ps on 42 of 569 registers (the row join's gated slices, early), missed (r20: 61.1 ps, late) | t22v and r22 sign-off |
+| clock slew at TT | 60 ps | tile 28.4 ps, top 29.2 ps, met (r20 top: 82.3 ps at one pin) | t22v and r22 sign-off |
 | scan chains | about 1,000 flops each | top 942 and 943 (core), 525 and 526 (fabric); tile 1,063 and 1,064, over | r09 |
 | scan shift through every chain | every chain | tile 8 of 8 (r12), top 74 of 74 (r11, tiles linked), on the routed netlists | `make check-scan-tile` r12, `check-scan-top` r11 |
 | tile starting utilization | 58% | 57.9% at the floorplan, in the frozen outline | r11, `make check-floorplan-final` |
@@ -137,12 +142,12 @@ its timing, power and drop are estimates.
 | global routing overflow | none | none at either level | r12 |
 | detailed routing | no violations | none at either level (top: 9,220 to 0 in 58 min, tile in 82 min) | r12 |
 | DRC and LVS | no class beyond a stock block's | tile both pass (r12); top both pass (r11, the deck on 344 of its 1,716 windows) | r12 and r11 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off), passed with the Booth digits (r16 sign-off); top with the Booth digits 24 to 26 of 30 depending on the load (two equivalent mutants' proofs at the command's CPU limit), top before them 26 of 30 and 18 of 20 (r09) | `make mutants`, r16, [tile mutants](runs/tile_mutants.rst) |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off), passed with the Booth digits (r16 sign-off); top with the Booth digits 24 to 26 of 30 depending on the load (two equivalent mutants' proofs at the command's CPU limit), top before them 26 of 30 and 18 of 20 (r09) ; top in r22's sign-off 25 of 30 (83.3%), failed | `make mutants`, r16, r22 sign-off, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
-| the same after Vt recovery | per level | tile 8.8% and 70.4% of 67,149 cells (r18); top's own 1.7% and 75.5% (on a copy of r09); met | [r18](runs/r17_r18_booth_digits_main.rst), [Vt recovery on r09](runs/vt_recovery_r09.rst) |
-| leakage after Vt recovery, without losing slack | | tile -15.0% at SS (959.2 to 815.7 uW), worst setup -18.99 to -18.86 ps, hold unchanged (r18); tile -13.9% at SS (1,171.5 to 1,008.3 uW) in the build, no mode's worst slack lower (r12); top's own -20.9% (603.0 to 477.1 uW, estimate, on a copy of r09) | [r12](runs/r12_routed_both_levels.rst), [Vt recovery on r09](runs/vt_recovery_r09.rst), [doc/vt_mix.rst](doc/vt_mix.rst) |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.44%; top 1.34% on VDD and 1.44% on VSS (estimate; r11 2.97% on VSS), met | r12 sign-off, [drop, slew and write data](runs/top_drop_slew_write_data.rst) |
+| the same after Vt recovery | per level | tile 10.2% and 69.2% of 68,100 cells; top's own 1.8% and 76.5% of 54,203; met | t22v and r22, `make check-vt-mix`, [doc/vt_mix.rst](doc/vt_mix.rst) |
+| leakage after Vt recovery, without losing slack | | tile -15.3% at SS (1,047.7 to 887.6 uW), setup -7.85 to +0.40 ps (the rescue), shift hold 3.03 ps kept; top's own -20.0% (627.3 to 501.6 uW, estimate), setup -83.3 to +7.8 ps, hold unchanged; `make check-vt-stage` passes at both levels | t22v and r22, [doc/vt_mix.rst](doc/vt_mix.rst) |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.66%; top 1.47% (estimate), met | t22v and r22 sign-off |
 
 ## Using it
 
@@ -179,22 +184,30 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 ## Open items
 
 Misses that stand are listed in `signoff/pending`, each with its figure and
-run: the top's setup and hold, the top's port register skew and clock slew,
-the top's `levels` check (no top yet on r21b's passing tile), the tile's scan chains of 1,064 flops,
-flat timing, the top's timing view against its netlist, and reloads during
-replay. The project's own comparison after the tile's Vt stage fails on
-r21b by 0.07 ps in its three-corner timing (`make check-vt-stage`, above). The top's mutant draw, which reads 24 to 26 of 30 with the Booth
-digits depending on the load, has no row, since the command fails a row
-that nothing fails under (RTL freeze, above). The top's `rtl` row is a
-`tool:` row: the sign-off command leaves two of the multiplier's row
-registers without a partner although the netlist holds them under the
-flattened names that it gives their neighbours, and a SAT proof showed
-their next states equal to the RTL's ([multiplier
+run: the top's hold (-3.39 ps at FF on 9 endpoints, r22), the top's port
+register skew (45.2 ps against 44.4 ps, r22), the top's mutant draw (25 of
+30 in r22), the tile's scan chains of 1,064 flops, flat timing, the top's
+timing view against its netlist (row_ready 10.8 ps apart, r22), and reloads
+during replay. The top's `rtl` row is a `tool:` row: at the command's
+version 1.6d (r22) it leaves three of the multiplier's row registers
+without a partner (1.6c: two) although the netlist holds them under the
+flattened names that it gives their neighbours, and a SAT proof showed the
+first two's next states equal to the RTL's ([multiplier
 rows](runs/multiplier_pairing.rst)). `make check-multiplier` stands in for
 the check there: it compares every register bit of the multiplier's data
-path in the final netlist with the RTL each cycle (r20: 200,000 cycles, no
-difference). The command has not yet been run again at its current version
-on a routed top.
+path in the final netlist with the RTL each cycle (r22: 200,000 cycles,
+77,198,842 register bits, no difference).
+
+Both of the top's open timing items come from the ECO round as it stands
+([r22](runs/r22_top_on_passing_tile.rst)). Its shift-mode session repairs
+hold timed in shift mode only, so it can slow functional paths (functional
+setup at SS read -83.3 ps after its route, which the Vt stage's rescue took
+back to +7.8 ps), and no mode is repaired after the last route. The row
+join's gated slices are clocked up to 45 ps before the registers' mean,
+where neither the tree stage's feeds nor the ECO's clock trim reach them.
+The next steps are a hold rescue in the Vt stage (a higher threshold on the
+cells of a path short of hold, where setup allows), which routes nothing,
+and trimming the slices' clock gate branches by the same rule as the feeds.
 
 r12 ([record](runs/r12_routed_both_levels.rst)) moved the prep stage's
 partial select behind its subtraction and built the useful-skew step, the
@@ -210,8 +223,8 @@ by 18.9 ps, led by the table slots' clock gate enables: the write decode
 register, through an `OAI21x1` whose 65 ps slew costs the gate 73 ps of
 setup. Global routing repairs hold to the tree stage's 15 ps at both levels
 (30 ps did not converge on r16's tree), and routed misses are left to the
-ECO stage after routing ([doc/eco.rst](doc/eco.rst)), which the build leaves
-out unless `ECO_ROUNDS` is set. The Vt stage now keeps the slew at the pins
+ECO stage after routing ([doc/eco.rst](doc/eco.rst)), one round at each
+level (`ECO_ROUNDS`). The Vt stage now keeps the slew at the pins
 that a swapped cell drives 10% under the limit (r18's slew misses).
 
 At the top, the late port registers now hang on feeds of their own and long
@@ -253,3 +266,4 @@ count, against the 40 s that it aims at, depending on the other load on the
 machine. They simulate 529,000 core cycles, and loading records through the
 front end's shared arithmetic, at about 230 cycles a record, takes about half
 of them (`thresholds` alone loads 520 records).
+
