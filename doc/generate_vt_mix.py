@@ -241,7 +241,15 @@ placement and routing stay, and only the GDS is streamed again.
   less clock pin capacitance, which moves its leaf's arrival, the paths of
   every register on that leaf and the mean arrival that the port budgets count
   from. Dont-touch cells keep theirs too.
-- In the functional session, before any cell is offered a higher threshold,
+- In the functional session, a clock gate's branch whose port registers lie
+  more than ``VT_TRIM_OFFSET`` (38 ps) before the mean arrival of their
+  clock's registers, at SS or at FF, takes the next higher threshold for all
+  the buffers below the gate, and one whose port registers lie as far after
+  it the next lower. Sign-off holds port registers within 5% of the period
+  (44.4 ps) of that mean. A branch moves only where each of its registers has
+  the hold margin and ``VT_TRIM_SHIFT_RESERVE`` (8 ps) more in shift mode
+  before the stage, since the later capture costs hold there.
+- Then, before any cell is offered a higher threshold,
   every cell on a path whose setup slack at SS is under the rescue target
   (``VT_RESCUE_TARGET``, 5 ps) takes its next lower threshold (RVT to LVT,
   LVT to SLVT), in up to six passes. Clock buffers, clock gates and
@@ -256,6 +264,13 @@ placement and routing stay, and only the GDS is streamed again.
   offered again. These cells are not offered to the recovery. A threshold
   swap moves no wire, so the rescue closes the last few picoseconds of setup
   on a routed level without routing it again.
+- Every cell on a path whose hold slack at FF is under the hold rescue target
+  (``VT_HOLD_RESCUE_TARGET``, 2 ps) takes its next higher threshold, the
+  launching register included, in up to four passes. Clock buffers, clock
+  gates, the capturing register and cells that the setup rescue took keep
+  their masters. A taken cell whose pins then miss the setup margin at SS, or
+  whose loads' slew passes the bound below, returns to its master. A cell
+  whose shift setup before the stage is under the shift reserve is not taken.
 - A cell whose input is driven by a cell with less than the hold margin and
   1 ps of shift hold before the stage keeps its master: a higher threshold
   lowers its input capacitance and speeds up its driver on every path, and
@@ -303,8 +318,8 @@ see.
   ``NAND2xp33``: 0.336, 0.325 and 0.315 fF for SLVT, LVT and RVT), so their
   drivers get slightly faster on their other paths, which helps setup, and hold
   is checked at those drivers. The slew reaches one stage further, reduced,
-  which the margins cover. No clock arrival moves, since no cell on a clock net
-  is swapped.
+  which the margins cover. No clock arrival moves outside the trimmed
+  branches, since no other cell on a clock net is swapped.
 
 The stage's own error is thus about 3.3 ps on port paths, and a fraction of a
 picosecond from the slew two stages on. The hold margin is 5 ps. The setup
@@ -322,6 +337,15 @@ tables' middle entry: 17.1 to 15.0 ps for ``NAND2xp5`` from LVT to SLVT,
 27.3 to 21.7 ps for ``BUFx2`` from RVT to LVT), and by 4.5 to 13 ps at SS, so
 the shift reserve of 20 ps covers a shift hold path through about four
 rescued cells; the check after the stage times shift mode again in any case.
+
+The hold rescue target is 2 ps, which covers the 0.5 ps by which the stage
+read r22's top's worst hold at FF below sign-off (-3.88 against -3.39 ps)
+with room to spare. The trim offset is the port skew limit of 44.4 ps less
+6 ps: the stage read r22's row join slices 1.5 to 2 ps further from the mean
+than sign-off, and a branch near the limit then moves with margin. RVT buffers
+in the two levels below a slice gate moved its registers 18.5 ps later at SS
+and 4.7 ps at FF in r23, so a reserve of 8 ps covers a branch of up to three
+levels.
 """
 
 BUILD_NOTE = """stage ran on the routed and filled databases (``6_1_fill.odb``) of both
@@ -345,9 +369,8 @@ and keeps every cell whose paths have less. A group whose paths miss setup
 before the stage keeps its cells' thresholds. No cell's threshold is pinned
 by hand.
 
-The rescue mends setup misses only where a lower threshold is left on the
-path, and no hold miss: what the table shows before the stage is the routed
-database's. The comparison after the stage (``make check-vt-stage``) fails
+The rescues mend setup misses only where a lower threshold is left on the
+path, and hold misses only where a higher one is left. The comparison after the stage (``make check-vt-stage``) fails
 where a mode's worst slack ends below its margin and below its figure
 before. It times each mode with three corners loaded, which reads port and
 clock-crossing paths up to about 3.3 ps away from sign-off's one corner a

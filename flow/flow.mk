@@ -217,9 +217,11 @@ $(eval $(call flow_eco,rast_top,$(TOP_RESULTS),$(ORFS_TOP),$(TOP_ECO_ROUNDS)))
 
 # VT RECOVERY
 # A stage between fill and the final report. The routed, filled database is
-# timed in each mode as sign-off times it, cells on paths under the rescue
-# target at SS take a lower threshold, cells with slack to spare at SS and
-# FF take a higher threshold, and the final report applies the swap list
+# timed in each mode as sign-off times it, the buffers of a clock gate's
+# branch whose port registers lie far from the mean arrival move one
+# threshold, cells on paths under the rescue target at SS take a lower
+# threshold and those under the hold rescue target at FF a higher one, cells
+# with slack to spare at SS and FF take a higher threshold, and the final report applies the swap list
 # (vt_apply.tcl), so the final database, the GDS, the views and sign-off all
 # carry it. Afterwards both modes are timed again on the final database, and
 # the stage fails where a mode's worst slack fell below its margin or below
@@ -233,10 +235,15 @@ VT_SLEW_LIMIT ?= 320
 VT_SLEW_MARGIN ?= 10
 VT_RESCUE_TARGET ?= 5
 VT_RESCUE_SHIFT_RESERVE ?= 20
+VT_HOLD_RESCUE_TARGET ?= 2
+VT_TRIM_OFFSET ?= 38
+VT_TRIM_SHIFT_RESERVE ?= 8
 VT_SETTINGS = NUM_CORES=$(VT_CORES) RAST_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) RAST_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
   RAST_VT_SHIFT_RESERVE=$(VT_SHIFT_RESERVE) RAST_VT_CHUNK=$(VT_CHUNK) \
   RAST_VT_RESCUE_TARGET=$(VT_RESCUE_TARGET) RAST_VT_RESCUE_SHIFT_RESERVE=$(VT_RESCUE_SHIFT_RESERVE) \
-  RAST_VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) RAST_VT_SLEW_MARGIN=$(VT_SLEW_MARGIN)
+  RAST_VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) RAST_VT_SLEW_MARGIN=$(VT_SLEW_MARGIN) \
+  RAST_VT_HOLD_RESCUE_TARGET=$(VT_HOLD_RESCUE_TARGET) RAST_VT_TRIM_OFFSET=$(VT_TRIM_OFFSET) \
+  RAST_VT_TRIM_SHIFT_RESERVE=$(VT_TRIM_SHIFT_RESERVE)
 # The reports add the typical corner for leakage at TT.
 VT_REPORT_CORNERS = CORNERS='slow fast typical'
 

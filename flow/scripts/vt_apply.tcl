@@ -2,7 +2,7 @@
 # The swaps that the recovery stage chose are applied before the final
 # database, netlist and DEF are written, so that the GDS, the views and
 # sign-off all read them. Each line names an instance, its master and its
-# higher-threshold twin.
+# twin. The tree's buffers are dont-touch, so that flag is lifted for the swap.
 set swaps_file $::env(RESULTS_DIR)/6_1_vt_swaps.txt
 if {![file readable $swaps_file]} {
   error "vt recovery: no swap list $swaps_file"
@@ -27,7 +27,10 @@ while {[gets $stream line] >= 0} {
   if {$master eq "NULL"} {
     error "vt recovery: no master $to"
   }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $master
+  $inst setDoNotTouch $held
   incr applied
 }
 close $stream

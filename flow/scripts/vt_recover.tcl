@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] vt_session.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -185,6 +186,147 @@ proc twin {master_name from to} {
   return $name
 }
 
+# CLOCK GATE BRANCHES
+# The tree builder balances a clock gate's branch against the free branches
+# only coarsely, and sign-off holds the port registers within 5% of the
+# period of the mean arrival of every register on their clock. Where a gate's
+# port registers lie more than RAST_VT_TRIM_OFFSET ps before that mean at SS
+# or at FF, the buffers below the gate take the next higher threshold, and
+# where they lie as far after it, the next lower. On r22's top the row join's
+# slice gates of tiles 5 and 6 were 45 ps early at SS, and RVT buffers in
+# their two levels moved them 18.5 ps later at SS and 4.7 ps at FF (r23). A
+# branch moves only where each of its registers has the hold margin and
+# RAST_VT_TRIM_SHIFT_RESERVE ps more in shift mode, which is timed after the
+# stage only.
+set trim_offset $::env(RAST_VT_TRIM_OFFSET)
+set trim_reserve $::env(RAST_VT_TRIM_SHIFT_RESERVE)
+set trimmed {}
+proc register_clock {inst} {
+  set clocks [get_property [sta::find_pin "[$inst getName]/CLK"] clocks]
+  return [expr {[llength $clocks] == 1 ? [get_name $clocks] : ""}]
+}
+proc clock_means {} {
+  set late {}
+  set early {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock [register_clock $inst]
+    if {$clock ne ""} {
+      dict lappend late $clock [get_property $pin arrival_max_rise]
+      dict lappend early $clock [get_property $pin arrival_min_rise]
+    }
+  }
+  set means {}
+  dict for {clock values} $late {
+    dict set means $clock [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [expr {[tcl::mathop::+ {*}[dict get $early $clock]] / [llength [dict get $early $clock]]}]]
+  }
+  return $means
+}
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc gate_offsets {gate registers means} {
+  lassign [dict get $means [register_clock [lindex $registers 0]]] mean_late mean_early
+  set late {}
+  set early {}
+  foreach inst $registers {
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    lappend late [expr {[get_property $pin arrival_max_rise] - $mean_late}]
+    lappend early [expr {[get_property $pin arrival_min_rise] - $mean_early}]
+  }
+  return [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
+proc branch_cells {gate} {
+  set buffers {}
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend buffers $inst
+        lappend nets [$output getNet]
+      } else {
+        lappend registers $inst
+      }
+    }
+  }
+  return [list $buffers $registers]
+}
+set gates {}
+foreach inst [port_registers 0] {
+  if {[register_clock $inst] ne "" && [set gate [gate_of $inst]] ne ""} {
+    dict lappend gates $gate $inst
+  }
+}
+set means [clock_means]
+dict for {gate registers} $gates {
+  lassign [gate_offsets $gate $registers $means] late_min late_max early_min early_max
+  if {min($late_min, $early_min) < -$trim_offset} {
+    set step {L R SL L}
+  } elseif {max($late_max, $early_max) > $trim_offset} {
+    set step {L SL R L}
+  } else {
+    continue
+  }
+  lassign [branch_cells $gate] buffers branch_registers
+  set reserve [expr {$hold_margin + $trim_reserve}]
+  set short 0
+  foreach inst $branch_registers {
+    if {![dict exists $shift [$inst getName]] || [lindex [dict get $shift [$inst getName]] 1] < $reserve} {
+      incr short
+    }
+  }
+  if {$short} {
+    puts "vt trim: [$gate getName] left alone, $short of its registers under $reserve ps of shift hold"
+    continue
+  }
+  set moved 0
+  foreach inst $buffers {
+    set name [[$inst getMaster] getName]
+    foreach {from to} $step {
+      if {[regexp "_ASAP7_75t_${from}\$" $name] && [$db findMaster [twin $name $from $to]] ne "NULL"} {
+        set original([$inst getName]) $name
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster [twin $name $from $to]]
+        $inst setDoNotTouch $held
+        dict set trimmed [$inst getName] $inst
+        incr moved
+        break
+      }
+    }
+  }
+  set after [gate_offsets $gate $registers $means]
+  puts [format "vt trim: %s, %d port registers at %+.1f to %+.1f ps (SS) and %+.1f to %+.1f ps (FF) from the mean,\
+    %d of %d buffers moved, then %+.1f to %+.1f and %+.1f to %+.1f ps" [$gate getName] [llength $registers] \
+    $late_min $late_max $early_min $early_max $moved [llength $buffers] {*}$after]
+}
+
 # SETUP RESCUE
 # Before any cell is offered a higher threshold, the cells on paths that miss
 # setup at SS by less than RAST_VT_RESCUE_TARGET ps take a lower one (RVT to
@@ -228,10 +370,13 @@ proc drives_clock {inst} {
   }
   return 0
 }
-proc rescue_holds {inst} {
-  global hold_margin slew_bound sinks
+
+# A rescued cell keeps its new master while its pins keep the margin on the
+# other side of the rescue (slack_min or slack_max) and its loads the slew bound.
+proc rescue_keeps {inst slack margin} {
+  global slew_bound sinks
   foreach pin [cell_pins $inst] {
-    if {[get_property $pin slack_min] < $hold_margin} {
+    if {[get_property $pin $slack] < $margin} {
       return 0
     }
   }
@@ -277,7 +422,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
   set returned 0
   dict for {name inst} $swapped {
-    if {![rescue_holds $inst]} {
+    if {![rescue_keeps $inst slack_min $hold_margin]} {
       regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {} base
       set back [expr {[string match *_SL [[$inst getMaster] getName]] ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_R"}]
       $inst swapMaster [$db findMaster $back]
@@ -295,7 +440,83 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 }
 set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
 puts "vt rescue: [dict size $rescued] cells rescued, worst setup at SS [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]] ps"
-set candidates [lmap inst $candidates {if {[dict exists $rescued [$inst getName]]} continue; set inst}]
+
+# HOLD RESCUE
+# Cells on paths under RAST_VT_HOLD_RESCUE_TARGET ps of hold at FF take the
+# next higher threshold, the launching register included: in r22's top the
+# last hold misses, into the command stage's gated data registers, needed
+# 4 ps and lay behind RVT logic, and the launching register's RVT twin gave
+# them. Clock buffers, clock gates and the capturing register keep their
+# masters. A cell returns to its master, and is not offered again, where its
+# pins then miss the setup margin at SS or the slew bound at its loads, or
+# where its shift setup before the stage was under the shift reserve.
+set hold_target $::env(RAST_VT_HOLD_RESCUE_TARGET)
+set hold_rescued {}
+proc higher_twin {master_name} {
+  foreach {from to} {SL L L R} {
+    if {[regexp "_ASAP7_75t_${from}\$" $master_name]} {
+      return [twin $master_name $from $to]
+    }
+  }
+  return ""
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack]
+  if {![llength $ends]} {
+    break
+  }
+  set worst [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+  set swapped {}
+  foreach path_end $ends {
+    set capture [[$path_end pin] instance]
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [$pin instance] eq $capture} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set name [$inst getName]
+      if {[dict exists $swapped $name] || [dict exists $barred $name] || [dict exists $rescued $name]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch] || [drives_clock $inst]} {
+        continue
+      }
+      set target [higher_twin [$master getName]]
+      if {$target eq "" || [$db findMaster $target] eq "NULL"} {
+        continue
+      }
+      if {![dict exists $shift $name] || [lindex [dict get $shift $name] 0] < $shift_reserve} {
+        continue
+      }
+      if {![info exists original($name)]} {
+        set original($name) [$master getName]
+      }
+      $inst swapMaster [$db findMaster $target]
+      dict set swapped $name $inst
+    }
+  }
+  set returned 0
+  dict for {name inst} $swapped {
+    if {![rescue_keeps $inst slack_max $setup_margin]} {
+      set back [lower_twin [[$inst getMaster] getName]]
+      $inst swapMaster [$db findMaster $back]
+      dict set barred $name 1
+      incr returned
+    } else {
+      dict set hold_rescued $name $inst
+    }
+  }
+  puts "vt hold rescue: pass $pass, [llength $ends] endpoints under $hold_target ps at FF (worst $worst ps),\
+    [dict size $swapped] cells to a higher threshold, $returned returned"
+  if {[dict size $swapped] == $returned} {
+    break
+  }
+}
+set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
+puts "vt hold rescue: [dict size $hold_rescued] cells, worst hold at FF [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]] ps"
+set candidates [lmap inst $candidates {if {[dict exists $rescued [$inst getName]] || [dict exists $hold_rescued [$inst getName]]} continue; set inst}]
 puts "vt recovery: [llength $candidates] candidates after the rescue"
 
 # SWAPS
@@ -395,9 +616,13 @@ if {[llength $missing] > 0} {
 }
 
 # SWAP LIST
-# The rescued cells and the recovered ones
-dict for {name inst} $rescued {
-  lappend changed $inst
+# The trimmed clock buffers, the rescued cells and the recovered ones
+foreach group [list $trimmed $rescued $hold_rescued] {
+  dict for {name inst} $group {
+    if {[[$inst getMaster] getName] ne $original($name)} {
+      lappend changed $inst
+    }
+  }
 }
 set stream [open $::env(RESULTS_DIR)/6_1_vt_swaps.txt.part w]
 puts $stream "# instance, master in the routed database, master after Vt recovery"
