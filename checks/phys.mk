@@ -54,10 +54,17 @@ define phys_timing
 .PHONY: check-timing-flat-$(1)-$(2) check-timing-tile-$(1)-$(2)
 check-timing-flat-$(1)-$(2): $(PHYS_BUILD)/spef/rast_top_$(2).spef $(PHYS_BUILD)/spef/rast_tile_$(2).spef
 	mkdir -p $(PHYS_BUILD)/timing
+	PHYS_SCOPE=reference PHYS_MODE=$(1) PHYS_CORNER=$(2) PLATFORM_DIR=$(PHYS_PLATFORM) \
+	  PHYS_TOP_NETLIST=$(PHYS_TOP_RESULTS)/6_final.v PHYS_TOP_SPEF=$(PHYS_BUILD)/spef/rast_top_$(2).spef \
+	  PHYS_TILE_LIB=$(PHYS_TILE_RESULTS)/rast_tile_$(2).lib \
+	  PHYS_SDC=$(PHYS_CONSTRAINTS)/rast_top_$(1).sdc \
+	  PHYS_REFERENCE_OUT=$(PHYS_BUILD)/timing/flat_$(1)-$(2).reference \
+	  $(PHYS_RUN) $(PHYS_BUILD)/timing/reference_$(1)-$(2).log $(PHYS_STA) $(PHYS_SCRIPTS)/flat_timing.tcl
 	PHYS_SCOPE=flat PHYS_MODE=$(1) PHYS_CORNER=$(2) PLATFORM_DIR=$(PHYS_PLATFORM) \
 	  PHYS_TOP_NETLIST=$(PHYS_TOP_RESULTS)/6_final.v PHYS_TOP_SPEF=$(PHYS_BUILD)/spef/rast_top_$(2).spef \
 	  PHYS_TILE_NETLIST=$(PHYS_TILE_RESULTS)/6_final.v PHYS_TILE_SPEF=$(PHYS_BUILD)/spef/rast_tile_$(2).spef \
 	  PHYS_SDC=$(PHYS_CONSTRAINTS)/rast_top_$(1).sdc \
+	  RAST_REFERENCE_PINS="$$$$(cat $(PHYS_BUILD)/timing/flat_$(1)-$(2).reference)" \
 	  flock $(PHYS_BUILD)/timing/flat-$(2).lock \
 	  $(PHYS_RUN) $(PHYS_BUILD)/timing/flat_$(1)-$(2).log $(PHYS_STA) $(PHYS_SCRIPTS)/flat_timing.tcl
 

@@ -414,9 +414,11 @@ registers only through that budget:
   that launch into a tile are clocked earlier than the tile's mean arrival.
   The registers that miss in flat timing, behind tile 6's ``feed_end``,
   ``rst_n`` and ``cfg_offset[8]``, read 6.1 to 8.4 ps below.
-- Top inputs, 5 ps. The flat mean arrival also takes in the tiles' flops, and
+- Top inputs, 5 ps. A flat mean arrival also takes in the tiles' flops, and
   at FF it lies 2.9 ps before the top's own, so the top's inputs read 2.9 ps
-  lower in flat timing (``scan_in[65]``, -3.6 ps against -0.7 ps).
+  lower against it (``scan_in[65]``, -3.6 ps against -0.7 ps). The flat check
+  now counts the top's port budgets from the top's own registers, as its
+  sign-off and its timing view do, and the margin is kept.
 
 The tile inputs' margin is held in the tile and not at the top, because the
 top's sign-off reads the tile through its views, which put hold at tile 6's

@@ -10,14 +10,21 @@ proc stop {message} {
   exit 1
 }
 
-set inputs {PHYS_TILE_NETLIST PHYS_TILE_SPEF PHYS_SDC}
-if {$scope eq "flat"} {
-  lappend inputs PHYS_TOP_NETLIST PHYS_TOP_SPEF
+set inputs {PHYS_SDC}
+if {$scope eq "reference"} {
+  lappend inputs PHYS_TOP_NETLIST PHYS_TOP_SPEF PHYS_TILE_LIB
+} elseif {$scope eq "flat"} {
+  lappend inputs PHYS_TILE_NETLIST PHYS_TILE_SPEF PHYS_TOP_NETLIST PHYS_TOP_SPEF
+} else {
+  lappend inputs PHYS_TILE_NETLIST PHYS_TILE_SPEF
 }
 foreach name $inputs {
   if {![file readable $::env($name)]} {
     stop "no file $::env($name)"
   }
+}
+if {$scope eq "flat" && ![info exists ::env(RAST_REFERENCE_PINS)]} {
+  stop "reference registers: RAST_REFERENCE_PINS is not set"
 }
 
 # LIBRARIES
@@ -37,8 +44,21 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 # NETLISTS
 # Each tile instance is linked to the tile's gate netlist instead of its
 # timing view, so that every path through a tile is timed on its own cells.
-read_verilog $::env(PHYS_TILE_NETLIST)
-if {$scope eq "flat"} {
+# The reference session links the top alone, with the tile's timing view.
+if {$scope eq "reference"} {
+  read_liberty $::env(PHYS_TILE_LIB)
+  read_verilog $::env(PHYS_TOP_NETLIST)
+  link_design rast_top
+  set tiles {}
+  for {set index 0} {$index < $tile_count} {incr index} {
+    set tile [get_cells -quiet u_tile_$index]
+    if {[llength $tile] != 1 || [get_property $tile is_hierarchical] || [get_property $tile liberty_cell] in {"" NULL}} {
+      stop "u_tile_$index is not the tile's timing view"
+    }
+    lappend tiles u_tile_$index
+  }
+} elseif {$scope eq "flat"} {
+  read_verilog $::env(PHYS_TILE_NETLIST)
   read_verilog $::env(PHYS_TOP_NETLIST)
   link_design rast_top
   set tiles {}
@@ -50,6 +70,7 @@ if {$scope eq "flat"} {
     lappend tiles u_tile_$index
   }
 } else {
+  read_verilog $::env(PHYS_TILE_NETLIST)
   link_design rast_tile
   set tiles {}
 }
@@ -57,7 +78,8 @@ if {$scope eq "flat"} {
 set leaf_cells [get_cells -hierarchical -filter "is_hierarchical == 0" *]
 set unmapped {}
 foreach cell $leaf_cells {
-  if {[get_property $cell liberty_cell] eq ""} {
+  # A black box reads NULL
+  if {[get_property $cell liberty_cell] in {"" NULL}} {
     lappend unmapped [get_full_name $cell]
   }
 }
@@ -66,11 +88,22 @@ if {[llength $unmapped] > 0} {
   stop "cells without timing [lrange $unmapped 0 4]"
 }
 
+proc tile_of {pin} {
+  global scope tiles
+  if {$scope eq "tile"} {
+    return rast_tile
+  }
+  set tile [lindex [split [get_full_name $pin] /] 0]
+  return [expr {$tile in $tiles ? $tile : ""}]
+}
+
 # PARASITICS
 # Each tile instance gets the tile's own extraction.
 proc read_parasitics {} {
   global scope tiles
-  if {$scope eq "flat"} {
+  if {$scope eq "reference"} {
+    read_spef $::env(PHYS_TOP_SPEF)
+  } elseif {$scope eq "flat"} {
     read_spef $::env(PHYS_TOP_SPEF)
     foreach tile $tiles {
       read_spef -path $tile $::env(PHYS_TILE_SPEF)
@@ -89,6 +122,47 @@ set ::clock_tree_built 1
 source $::env(PHYS_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
+
+# REFERENCE REGISTERS
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as the top's sign-off and its timing view count them. Flat, the
+# SDC's mean takes in the tiles' flops as well (603 ps against 526 ps at SS on
+# r22), so a session of the top alone first names, for each clock, the top's
+# register nearest the mean of its own registers' arrivals (midway between
+# early and late), and the flat session reads the SDC with those
+# (RAST_REFERENCE_PINS).
+if {$scope eq "reference"} {
+  set sram_cells [lmap cell [get_cells -quiet -filter "ref_name == fakeram_256x128" *] {get_full_name $cell}]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[tile_of $pin] ne "" || [get_full_name [get_cells -of_objects $pin]] in $sram_cells} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set middle [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    dict lappend arrivals [get_name $clocks] [list $middle [get_full_name $pin]]
+  }
+  set references {}
+  foreach clock {clk fab_clk} {
+    if {![dict exists $arrivals $clock]} {
+      stop "reference registers: no register of the top on $clock"
+    }
+    set values [dict get $arrivals $clock]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $values {lindex $entry 0}]] / [llength $values]}]
+    set nearest [lindex [lsort -real -index 0 [lmap entry $values {
+      list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]] 0 1]
+    puts [format "reference: %s %s %s %d registers of the top, mean %.1f ps, %s" $mode $corner $clock \
+      [llength $values] $mean $nearest]
+    lappend references $clock [string map {[ \\[ ] \\]} $nearest]
+  }
+  set stream [open $::env(PHYS_REFERENCE_OUT) w]
+  puts $stream $references
+  close $stream
+  exit 0
+}
 
 # The report also lists drivers whose net has no load (unused inputs, the
 # tree's dummy loads), which carry no timing, so only loaded nets count.
@@ -203,14 +277,6 @@ foreach end $ends {
 # One search for each tile, from its registers to its registers, so that
 # paths from the tile's ports and from other tiles are left out and the
 # figure holds the same paths flat and in the tile alone.
-proc tile_of {pin} {
-  global scope tiles
-  if {$scope eq "tile"} {
-    return rast_tile
-  }
-  set tile [lindex [split [get_full_name $pin] /] 0]
-  return [expr {$tile in $tiles ? $tile : ""}]
-}
 set clock_pins [dict create]
 set data_pins [dict create]
 foreach pin [all_registers -clock_pins] {

@@ -5,7 +5,7 @@ log=$1
 shift
 mkdir -p "$(dirname "$log")"
 if "$@" > "$log" 2>&1; then
-  grep -E '^(pass|FAIL|note|link|parasitics|slack|crossing|hold|vt mix|tile utilization|floorplan|flat timing|extract)' "$log" || true
+  grep -E '^(pass|FAIL|note|link|parasitics|slack|crossing|hold|vt mix|tile utilization|floorplan|flat timing|extract|reference)' "$log" || true
   exit 0
 fi
 tail -n 30 "$log"

@@ -78,6 +78,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival fab_clk]
 
+# Flat timing with the tiles' netlists names the top's own reference
+# registers, since its mean would take in the tiles' flops.
+if {[info exists ::env(RAST_REFERENCE_PINS)]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::env(RAST_REFERENCE_PINS) clk]]]
+  set fabric [list -clock fab_clk -reference_pin [get_pins [dict get $::env(RAST_REFERENCE_PINS) fab_clk]]]
+}
+
 # The flow holds every input RAST_INPUT_HOLD_MARGIN ps above its hold budget,
 # because flat timing, whose mean arrival takes in the tiles' flops, reads the
 # inputs' hold lower than the top alone.

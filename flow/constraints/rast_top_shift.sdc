@@ -32,6 +32,13 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival fab_clk]
+
+# Flat timing with the tiles' netlists names the top's own reference
+# registers, since its mean would take in the tiles' flops.
+if {[info exists ::env(RAST_REFERENCE_PINS)]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::env(RAST_REFERENCE_PINS) clk]]]
+  set fabric [list -clock fab_clk -reference_pin [get_pins [dict get $::env(RAST_REFERENCE_PINS) fab_clk]]]
+}
 set outside_delay [expr {0.2 * $shift_period}]
 
 set core_inputs [get_ports row_ready]

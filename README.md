@@ -259,7 +259,12 @@ the new margins yet. r16's timeline puts one clean build at about 5 h 45 min
 The coverage bar is judged by the sign-off command's own coverage check, which
 `make bench` runs. Flat timing (`make check-flat-timing`) runs in OpenSTA's
 own binary, because OpenROAD's hierarchical link loses the wire of every net
-that crosses a tile port when the tiles' SPEFs are read by path.
+that crosses a tile port when the tiles' SPEFs are read by path. Its port
+budgets count from the register that the top's sign-off counts from: a first
+session of the top alone, with the tile's timing view, names the top's
+register nearest its own registers' mean arrival, and the flat session reads
+the SDC with it (`RAST_REFERENCE_PINS`). Flat, the mean would take in the
+tiles' flops, 77 ps later at SS than the top's own in r22.
 
 The testbench's twelve runs take 39 to 47 s together in the sign-off tool's
 count, against the 40 s that it aims at, depending on the other load on the
