@@ -217,10 +217,15 @@ def case_offsets():
         shapes.append(rectangle(seam - 0.55, seam + 0.6, base + 115.3, base + 116.2))
         shapes.append(trapezoid(base + 120, base + 135, seam - 0.5, seam + 0.5, seam - 7, seam + 7))
     case.send(FINE.packet(), *shapes)
-    for offset in (0.6, -0.6, 8, -8):
+
+    # the third frame asks for 9 columns while the second runs, and is clamped to 8
+    for offset in (0.6, -0.6, 9, -8):
         case.send(frame_packet(512, units(offset)))
     case.segment()
     case.check_flags()
+
+    if case.model.status.packet_error != 1 or case.frames[2].offset != 8 * UNIT:
+        raise ValueError("offsets: the third frame's offset is not clamped")
     return case
 
 
@@ -270,10 +275,68 @@ def case_thin():
     tilted = Warp(columns_per_unit=1 / 512, degrees=math.degrees(0.002))
     case.send(tilted.packet(), tilted.record(250, 601.9, 400, 400, 3.0))
 
-    case.send(frame_packet(514, units(-0.3)))
+    # one-row bars whose edges cross 8 to 16 columns, pinned near the threshold
+    threshold = 514
+    offset = units(-0.3)
+    shapes, pins = shallow_bars(1200, threshold, offset)
+    case.send(FINE.packet(), *shapes)
+
+    case.send(frame_packet(threshold, offset))
     case.segment()
     case.check_flags()
+
+    for tile_index, row, column, low in pins:
+        lowest, highest, _ = case.model.accumulators(tile_index, offset)
+        if (highest[row, column] > threshold - 3) if low else (lowest[row, column] < threshold + 2):
+            raise ValueError(f"thin: shallow bar in tile {tile_index} row {row} is not pinned")
     return case
+
+
+# Remainders of the left and right edge widths in 1/4096 column, and whether the left edge's pinned
+# cell lies below the threshold
+SHALLOW_REMAINDERS = ((3, 1, True), (1, 3, False))
+SHALLOW_OCTAVE = 8 * UNIT
+
+
+def shallow_bars(first_row, threshold, offset):
+    """Bars one row tall in every tile, both edges rising by 8 to 16 columns over the row.
+
+    Each edge's width lies 1 or 3 units of 1/4096 column above a step of 1/64 of the octave, where
+    the reciprocal slope is interpolated over the smallest distance from the start of its segment.
+    The steps go round the octave in fours across the tiles. In each ramp one cell reads 3.25 codes
+    from the threshold, below it on one edge and above it on the other, and the second bar of a tile
+    swaps the remainders and the sides, so a reciprocal slope 1% off either way flips a cell.
+    Returns the shapes and the pinned cells as (tile, row, tile column, below the threshold).
+    """
+    shapes = []
+    pins = []
+    for tile_index in range(8):
+        for index, (left_rest, right_rest, left_low) in enumerate(SHALLOW_REMAINDERS):
+            row = first_row + 4 * index
+            left_step = (4 * tile_index + 32 * index + 14) % 64
+            right_step = (left_step + 32) % 64
+            left_width = SHALLOW_OCTAVE + 512 * left_step + left_rest
+            right_width = SHALLOW_OCTAVE + 512 * right_step + right_rest
+            left_area = (threshold + (-3.25 if left_low else 3.25)) / 1024
+            right_area = (threshold + (3.25 if left_low else -3.25)) / 1024
+
+            # In the tile after the offset, a column c inside a ramp reads 1 - (x1 - c - 1/2) / width
+            # on the left edge and (x1 - c - 1/2) / width on the right edge.
+            left_column = math.ceil(OWN_LEFT + 1 + left_width / (2 * UNIT))
+            left_bottom = round(UNIT * (left_column + 0.5) + left_width * (1 - left_area))
+            left_top = left_bottom - left_width
+            right_column = math.ceil((left_bottom + right_width * (1 - right_area)) / UNIT + 0.5)
+            right_bottom = round(UNIT * (right_column + 0.5) + right_width * right_area)
+            right_top = right_bottom - right_width
+            if left_top + offset < UNIT * OWN_LEFT or right_bottom + offset > UNIT * OWN_RIGHT:
+                raise ValueError(f"shallow bars: tile {tile_index} bar {index} leaves the tile's own columns")
+
+            base = UNIT * 64 * tile_index + offset
+            y_top = UNIT * row
+            shapes.append(trapezoid_packet(y_top, y_top + UNIT, base + left_top, base + right_top,
+                                           base + left_bottom, base + right_bottom))
+            pins += [(tile_index, row, left_column, left_low), (tile_index, row, right_column, not left_low)]
+    return shapes, pins
 
 
 # ROW CLIPPING
@@ -535,13 +598,13 @@ def case_malformed():
         case.segment()
         case.check_flags()
 
-    # offset beyond eight columns is clamped
-    case.send(frame_packet(512, 40000))
+    # an offset below minus eight columns is clamped, in a frame that the idle front end starts at once
+    case.send(frame_packet(512, -40000))
     case.segment()
     case.check_flags()
 
     expected = [1 << 17] * 4 + [1 << 17, 1 << 16]
-    if case.flags[0:12:2] != expected or case.frames[0].offset != 8 * UNIT:
+    if case.flags[0:12:2] != expected or case.frames[0].offset != -8 * UNIT:
         raise ValueError(f"malformed: flags {case.flags}")
     return case
 
