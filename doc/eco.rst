@@ -51,6 +51,10 @@ A mode with an endpoint below the threshold is repaired in the same session:
   functional session's hold repair (``unset_disable_timing``) was run in r22
   at the top: its repair listed no SI endpoint, and the shift session then
   repaired 209 endpoints and routed the top a second time. It was removed.
+  That shift repair, timed in shift mode only, left hold at FF 3.39 ps short
+  on 9 functional endpoints of r22's top. The Vt stage's hold rescue took
+  them to +2.73 ps in func and +0.65 ps in shift without a route (r23,
+  ``doc/vt_mix.rst``).
 - repair_timing estimates the nets that it changes from placement, and every
   other net keeps its extracted parasitics. On a routed database it would
   otherwise rebuild a changed net's global route from its wires, and that

@@ -371,3 +371,14 @@ a run reaches those stages. Records of the runs follow the table.
      - 0 (deck on 344 windows); LVS passes
      - top's own 54,203 (SLVT 1.8%, RVT 76.5%)
      - dies as r07 (frozen)
+   * - `r23 <r23_vt_trim_hold_rescue.rst>`__
+     - top
+     - as r22 (the Vt stage of ``1648f23``, sign-off from ``9c1b219``)
+     - r22's filled top through the Vt stage with the clock gate branch trim and the hold rescue, final report, GDS, views, checks and sign-off, no route: SIGNOFF PASS rast_top, 29 groups
+     - top +7.85 ps, met at every corner (sign-off)
+     - 0
+     - +2.73 ps in func and +0.65 ps in shift at FF (sign-off)
+     - none
+     - 0 (deck on 344 windows); LVS passes
+     - top's own 54,203 (SLVT 1.8%, RVT 76.6%)
+     - dies as r07 (frozen)

@@ -32,10 +32,10 @@ rast_top,core_area_um2,164118
 rast_top,die_area_um2,167725
 rast_top,excepted_endpoints,1498
 rast_top,exceptions,20
-rast_top,hold_slack_ns,-0.003391
+rast_top,hold_slack_ns,0.000652
 rast_top,max_delays_ns,0.8889
 rast_top,period_ns,0.8889
-rast_top,power_mw,225.882
+rast_top,power_mw,225.875
 rast_top,setup_slack_ns,0.007848
 rast_top,synth_cells,41031
 rast_top,timed_endpoints,40410

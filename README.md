@@ -13,34 +13,36 @@ transfer.
 ![rast_top after routing: two columns of four tiles, shown as their abstracts, with the SRAMs, the front end and the row join routed in the spine](doc/images/rast_top_routed.png)
 
 The picture is the flow's own final routing image (OpenROAD-flow-scripts'
-final report) of run r22, copied as it was written.
+final report) of run r23, copied as it was written (r22's routing, which r23
+kept).
 
-The design is not signed off. Its RTL is frozen (below), with five changes
-since, the last the table slots' clock gates. The tile passes its sign-off:
-t22v carried r21's routed tile (a clean build of `35f1166` with one ECO
-round) through the Vt stage of `5da99c8`, the final report, the views and
-`signoff run --record`: SIGNOFF PASS at `rast_tile`, 27 groups, setup
-+0.40 ps at SS, hold +12.6 ps in func and +5.1 ps in shift at FF, port
-register skew 36.7 ps, drop 0.66%, 18.61 mW, and `make check-vt-stage`
-passes ([r22 and t22v](runs/r22_top_on_passing_tile.rst); [r21 and
-r21b](runs/r21_tile_eco_rescue.rst)). r22 rebuilt the top from synthesis on
-t22v's tile views, with the top's first ECO round, whose new clock trim
-sets the tile and port-group feeds again on the routed timing (they came
-out of routing 14 to 74 ps late), then the Vt stage, GDS, sign-off, views
-and the project's checks. The top's sign-off is open on two items: hold at
-FF misses by 3.39 ps on 9 endpoints in both modes, left by the ECO round's
-shift-mode repair and route, and port register skew reads 45.2 ps against
-44.4 ps, on the row join's gated slices (early, which no feed reaches).
-Setup is met at every corner, clock slew at TT is met, and drop, LVS and
-gate-level simulation pass. The top's mutant draw caught 25 of 30 (the bar
-is 85%), a failed check listed in `signoff/pending`: its survivors lie in
-the tile's RTL as the top's bench runs it. The `rtl` check's multiplier
-registers stay a `tool:` row. The top's figures are estimates on the SRAM's
-typical model. On this machine one clean `make signoff` of both levels does
-not fit 6 hours (the tile alone takes about 5 hours), so r22 took the build's
-steps one by one. `signoff/pending` lists every open item with its latest
-figure. The tables below still give earlier runs' figures where r22 or t22v
-is not named.
+Both levels pass their sign-off, each carried through the build's own steps
+by hand rather than in one clean `make signoff`. The tile: t22v carried r21's
+routed tile (a clean build of `35f1166` with one ECO round) through the Vt
+stage of `5da99c8`, the final report, the views and `signoff run --record`:
+SIGNOFF PASS at `rast_tile`, 27 groups, setup +0.40 ps at SS, hold +12.6 ps
+in func and +5.1 ps in shift at FF, port register skew 36.7 ps, drop 0.66%,
+18.61 mW ([r22 and t22v](runs/r22_top_on_passing_tile.rst)). The top: r22
+rebuilt it from synthesis on t22v's tile views with the top's first ECO
+round, and r23 took r22's filled top through the Vt stage of `1648f23`, whose
+new steps trim a clock gate's branch by threshold where its port registers
+lie far from the mean and take the cells of a path short of hold one
+threshold higher, then the final report, GDS, views, the project's checks
+and `signoff run --record` from `9c1b219`: SIGNOFF PASS at `rast_top`, 29
+groups, setup +7.85 ps at SS, hold +2.73 ps in func and +0.65 ps in shift at
+FF, port register skew 32.4 ps at most (FF), clock slew 29.2 ps at TT, drop
+1.47%, 225.9 mW, mutant draw 27 of 30 and 19 of 20
+([r23](runs/r23_vt_trim_hold_rescue.rst)). Nothing was routed again. The
+design is not yet released: one clean `make signoff` has not built both
+levels, and the top's timing view misses its read-back check. The top's
+figures are estimates on the SRAM's typical model. On this machine one
+clean `make signoff` of both levels does not fit 6 hours (the tile alone
+takes about 5 hours), and the tile's Vt stage has not run with the new
+steps. `signoff/pending` lists every open item with its latest figure: the
+top's timing view against its netlist at `row_ready` (10.8 ps apart against
+5 ps), the tile's scan chains of 1,064 flops and reloads during replay. The
+tables below still give earlier runs' figures where r23, r22 or t22v is not
+named.
 
 ## RTL freeze
 
@@ -83,10 +85,15 @@ sign-off command's CPU limit of 92 s: the draw read 24 of 30 with a flow run
 beside it, 25 alone at -j 6 and 26 alone at -j 2 (the bar is 26), and 24
 twice during r16, at -j 6 with `patience = 2` and at -j 2. `patience`, which
 the command documents as multiplying every tool's time-out, left the proofs'
-CPU limits as they were. The other four survivors are interpolation and
-table faults within the specification's area bound (3, 20, 24) and one that
-changes no output (16), so no test within the specification takes the draw
-above the bar while those two proofs stay undecided. The result depends on
+CPU limits as they were. The other four survivors were interpolation and
+table faults (3, 20, 24) and one that changes no output (16). The bench's
+`thin` case now holds one-row bars in every tile whose edge widths sit just
+past a reciprocal segment's start, where the interpolation digits' faults (3
+and 20) wrap the product and move the slope by about 2%, and r23's draw
+caught 27 of 30. The table fault (24) moves the reciprocal by at most 2 units
+of 2^-17, within the specification's area bound, and 15 (a clock gate's
+test enable stuck at 1 in tile 2) only opens the gate of registers that are
+read once their value is the same either way. The result depends on
 the load, so a row in `signoff/pending` can't hold it (the command fails a
 row under which nothing fails). The test command therefore leaves the
 mutant draws out, `make mutants` runs them alone, and each level's sign-off
@@ -126,28 +133,28 @@ its timing, power and drop are estimates.
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
 | placed setup at SS, ideal clocks | within about 5% of the period | tile -23.5 ps, top +10.6 ps | r12 |
 | setup slack at SS, tile | met | +0.40 ps (`u_prep.right_delta[3]` to `right_reciprocal3[12]`), met (r21: the ECO round took -47.85 to -7.85 ps, the Vt stage's rescue the rest) | t22v sign-off ([r22 and t22v](runs/r22_top_on_passing_tile.rst)); r21b read the same |
-| setup slack at SS, top | met | met at every corner and mode (the ECO round's routes left -83.3 ps in the Vt stage's timing, its rescue +7.8 ps) | r22 sign-off (estimate) |
+| setup slack at SS, top | met | +7.85 ps, met at every corner and mode (the ECO round's routes left -83.3 ps in the Vt stage's timing, its rescue +7.8 ps) | r23 sign-off (estimate; r22 the same) |
 | hold slack, tile | met | met in both modes: +12.6 ps in func and +5.1 ps in shift at FF | t22v sign-off |
-| hold slack, top | met | -3.39 ps at FF in func and shift (9 endpoints, `u_front_end.u_splitter.run_word[98]` into `u_command.cmd_data[98]`), missed (r20: -21.2 ps) | r22 sign-off (estimate) |
-| flat timing across both levels | met | func SS setup -26.7 ps from `row_ready` (the flat session counts the port budget from a mean that includes the tiles' flops, 77 ps later than the top's own); across the tile ports met (+17.4 ps setup at SS, +2.7 ps hold at FF); FF hold -3.4 ps, the top's own miss; shift SS met | r22, `make check-flat-timing` |
+| hold slack, top | met | +2.73 ps in func and +0.65 ps in shift at FF, met (r22: -3.39 ps on 9 endpoints into `u_command.cmd_data`, which the Vt stage's hold rescue took) | r23 sign-off (estimate) |
+| flat timing across both levels | met | met in both modes at SS and FF: setup +0.4 ps at SS (the tile's own path), hold +2.7 ps in func and +0.7 ps in shift at FF; across the tile ports +17.4 ps setup at SS and +2.7 ps hold at FF; port budgets from the top's own reference register (r22: -26.7 ps from `row_ready` against the flat mean) | r23, `make check-flat-timing` |
 | slew at the register and gate pins | 0.32 ns | tile: 36 pins over at SS (0.338 ns) after the Vt stage took a 104-load buffer to RVT, missed; the stage now keeps slew 10% under the limit, and its new swap list gives no pin over in the project's own timing session (not yet through sign-off); top 0.342 ns on 11 pins at SS (r11: 2, r09: 74), missed | r18 sign-off and its Vt rerun; top r12 sign-off |
 | scan enable slew at placement | | tile 144.6 ps, top 136.3 ps (302.4 and 208.1 ps before) | r10 |
-| port register skew | 44.4 ps | tile 36.7 ps, met; top 45.2 ps on 42 of 569 registers (the row join's gated slices, early), missed (r20: 61.1 ps, late) | t22v and r22 sign-off |
-| clock slew at TT | 60 ps | tile 28.4 ps, top 29.2 ps, met (r20 top: 82.3 ps at one pin) | t22v and r22 sign-off |
+| port register skew | 44.4 ps | tile 36.7 ps, met; top 29.0 ps at SS, 30.8 at TT and 32.4 at FF, met (r22: 45.2 ps on the row join's slices of tiles 5 and 6, which the Vt stage's branch trim moved 18.5 ps later at SS) | t22v and r23 sign-off |
+| clock slew at TT | 60 ps | tile 28.4 ps, top 29.2 ps, met (r20 top: 82.3 ps at one pin) | t22v and r23 sign-off |
 | scan chains | about 1,000 flops each | top 942 and 943 (core), 525 and 526 (fabric); tile 1,063 and 1,064, over | r09 |
-| scan shift through every chain | every chain | tile 8 of 8 (r12), top 74 of 74 (r11, tiles linked), on the routed netlists | `make check-scan-tile` r12, `check-scan-top` r11 |
+| scan shift through every chain | every chain | tile 8 of 8, top 74 of 74 (tiles linked, longest 1,070 flops), on the routed netlists | `make check-scan-tile` and `check-scan-top`, r23 |
 | tile starting utilization | 58% | 57.9% at the floorplan, in the frozen outline | r11, `make check-floorplan-final` |
 | channels between tiles | at most 12 um | 2.19 um | r07 to r09 |
 | reserved M7 | one third, bands of at most about 8 um | 0.333, no signal wire in the bands | r11, `make check-floorplan-final` |
 | global routing overflow | none | none at either level | r12 |
 | detailed routing | no violations | none at either level (top: 9,220 to 0 in 58 min, tile in 82 min) | r12 |
-| DRC and LVS | no class beyond a stock block's | tile both pass (r12); top both pass (r11, the deck on 344 of its 1,716 windows) | r12 and r11 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off), passed with the Booth digits (r16 sign-off); top with the Booth digits 24 to 26 of 30 depending on the load (two equivalent mutants' proofs at the command's CPU limit), top before them 26 of 30 and 18 of 20 (r09) ; top in r22's sign-off 25 of 30 (83.3%), failed | `make mutants`, r16, r22 sign-off, [tile mutants](runs/tile_mutants.rst) |
+| DRC and LVS | no class beyond a stock block's | tile both pass (t22v); top both pass (the deck on 344 of its 1,716 windows) | t22v and r23 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off), passed with the Booth digits (r16 sign-off); top with the Booth digits 24 to 26 of 30 depending on the load (two equivalent mutants' proofs at the command's CPU limit), top before them 26 of 30 and 18 of 20 (r09) ; top in r22's sign-off 25 of 30 (83.3%), failed; top in r23's sign-off 27 of 30 and 19 of 20, passed (the bench's `thin` and `malformed` cases catch 3, 20 and 106) | `make mutants`, r16, r22 and r23 sign-off, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
-| the same after Vt recovery | per level | tile 10.2% and 69.2% of 68,100 cells; top's own 1.8% and 76.5% of 54,203; met | t22v and r22, `make check-vt-mix`, [doc/vt_mix.rst](doc/vt_mix.rst) |
-| leakage after Vt recovery, without losing slack | | tile -15.3% at SS (1,047.7 to 887.6 uW), setup -7.85 to +0.40 ps (the rescue), shift hold 3.03 ps kept; top's own -20.0% (627.3 to 501.6 uW, estimate), setup -83.3 to +7.8 ps, hold unchanged; `make check-vt-stage` passes at both levels | t22v and r22, [doc/vt_mix.rst](doc/vt_mix.rst) |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.66%; top 1.47% (estimate), met | t22v and r22 sign-off |
+| the same after Vt recovery | per level | tile 10.2% and 69.2% of 68,100 cells; top's own 1.8% and 76.6% of 54,203; met | t22v and r23, `make check-vt-mix`, [doc/vt_mix.rst](doc/vt_mix.rst) |
+| leakage after Vt recovery, without losing slack | | tile -15.3% at SS (1,047.7 to 887.6 uW), setup -7.85 to +0.40 ps (the rescue), shift hold 3.03 ps kept; top's own -20.6% (627.3 to 498.3 uW, estimate), setup -83.3 to +7.8 ps, hold at FF -3.9 to +2.2 ps in func (the hold rescue); `make check-vt-stage` passes at both levels | t22v and r23, [doc/vt_mix.rst](doc/vt_mix.rst) |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.66%; top 1.47% (estimate), met | t22v and r23 sign-off |
 
 ## Using it
 
@@ -184,30 +191,24 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 ## Open items
 
 Misses that stand are listed in `signoff/pending`, each with its figure and
-run: the top's hold (-3.39 ps at FF on 9 endpoints, r22), the top's port
-register skew (45.2 ps against 44.4 ps, r22), the top's mutant draw (25 of
-30 in r22), the tile's scan chains of 1,064 flops, flat timing, the top's
-timing view against its netlist (row_ready 10.8 ps apart, r22), and reloads
-during replay. The top's `rtl` row is a `tool:` row: at the command's
-version 1.6d (r22) it leaves three of the multiplier's row registers
-without a partner (1.6c: two) although the netlist holds them under the
-flattened names that it gives their neighbours, and a SAT proof showed the
-first two's next states equal to the RTL's ([multiplier
-rows](runs/multiplier_pairing.rst)). `make check-multiplier` stands in for
-the check there: it compares every register bit of the multiplier's data
-path in the final netlist with the RTL each cycle (r22: 200,000 cycles,
+run: the top's timing view against its netlist (`row_ready` 10.8 ps apart
+against 5 ps, r23), the tile's scan chains of 1,064 flops, and reloads during
+replay. The top's `rtl` check passes with the multiplier's three flattened row
+registers (`rows_1_q[0][13]`, `[14]` and `[16]`, which synthesis names
+`rows_1_q[141]`, `[142]` and `[144]`) listed under `[[retimed]]`, as the
+command's own note advises: the 6 registers that they feed rest on its random
+cycles rather than a proof. A SAT proof had shown the first two's next states
+equal to the RTL's ([multiplier rows](runs/multiplier_pairing.rst)), and
+`make check-multiplier` still compares every register bit of the multiplier's
+data path in the final netlist with the RTL each cycle (r23: 200,000 cycles,
 77,198,842 register bits, no difference).
 
-Both of the top's open timing items come from the ECO round as it stands
-([r22](runs/r22_top_on_passing_tile.rst)). Its shift-mode session repairs
-hold timed in shift mode only, so it can slow functional paths (functional
-setup at SS read -83.3 ps after its route, which the Vt stage's rescue took
-back to +7.8 ps), and no mode is repaired after the last route. The row
-join's gated slices are clocked up to 45 ps before the registers' mean,
-where neither the tree stage's feeds nor the ECO's clock trim reach them.
-The next steps are a hold rescue in the Vt stage (a higher threshold on the
-cells of a path short of hold, where setup allows), which routes nothing,
-and trimming the slices' clock gate branches by the same rule as the feeds.
+The top's shift hold at FF is met by 0.65 ps only, into a scan input of the
+command stage's data registers (`u_command.cmd_data[117]`): the Vt stage's
+hold rescue times the functional mode, where scan inputs are not checked
+([r23](runs/r23_vt_trim_hold_rescue.rst)). The ECO round's shift session
+still repairs hold timed in shift mode only, so it can slow functional paths,
+which the Vt stage's setup rescue took back in r22.
 
 r12 ([record](runs/r12_routed_both_levels.rst)) moved the prep stage's
 partial select behind its subtraction and built the useful-skew step, the
