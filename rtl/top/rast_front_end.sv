@@ -21,6 +21,7 @@ module rast_front_end (
   output logic [127:0] cmd_data,
 
   // Status
+  input  logic         status_clear,   // executed by the binner
   output logic         sts_packet_error,
   output logic         sts_warp_overflow
 );
@@ -96,6 +97,7 @@ module rast_front_end (
     .coef_e              (coef_e),
     .coef_f              (coef_f),
     .engine_idle         (engine_idle),
+    .status_clear        (status_clear),
     .command_valid       (config_valid),
     .command_ready       (config_ready),
     .command_kind        (config_kind),

@@ -29,6 +29,7 @@ module rast_parser (
 
   // Commands
   input  logic         engine_idle,
+  input  logic         status_clear,   // the binner has executed a status clear
   output logic         command_valid,
   input  logic         command_ready,
   output logic [1:0]   command_kind,
@@ -119,13 +120,14 @@ module rast_parser (
   end
 
   // ACTIONS
+  logic clear_pending;
   logic config_go;
   logic store_header;
   logic store_body;
   logic write_coefficients;
   logic packet_error;
 
-  assign config_go = engine_idle && (hold == FREE) && command_ready;
+  assign config_go = engine_idle && (hold == FREE) && command_ready && !(clear_pending && (decoded_command == 2'd3));
 
   always_comb begin
     head_pop = 1'b0;
@@ -207,12 +209,13 @@ module rast_parser (
     end
   end
 
-  // A fabric reset drops a partial packet but keeps a complete record
+  // A fabric reset drops a partial packet but keeps a complete record. The warp can still take that record while
+  // the reset lasts, so the record is freed then too, or it would be warped again.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       hold <= FREE;
     end else if (!read_rst_n) begin
-      if (hold == PARTIAL) begin
+      if ((hold == PARTIAL) || record_taken) begin
         hold <= FREE;
       end
     end else if (store_header) begin
@@ -304,22 +307,46 @@ module rast_parser (
   end
 
   // STATUS
-  logic status_clear;
+  // The binner executes a status clear only after the running frame. Flags raised after the clear was handed over
+  // are kept by it, and a second clear is held back until the first has been executed.
+  logic clear_handed;
+  logic packet_error_kept;
+  logic warp_overflow_kept;
 
-  assign status_clear = command_valid && (decoded_command == 2'd3);
+  assign clear_handed = command_valid && (decoded_command == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      clear_pending <= 1'b0;
+      packet_error_kept <= 1'b0;
+      warp_overflow_kept <= 1'b0;
       sts_packet_error <= 1'b0;
       sts_warp_overflow <= 1'b0;
     end else begin
+      if (clear_handed) begin
+        clear_pending <= 1'b1;
+      end else if (status_clear) begin
+        clear_pending <= 1'b0;
+      end
+
+      if (clear_handed) begin
+        packet_error_kept <= packet_error;
+      end else if (packet_error) begin
+        packet_error_kept <= 1'b1;
+      end
+      if (clear_handed) begin
+        warp_overflow_kept <= warp_overflow_event;
+      end else if (warp_overflow_event) begin
+        warp_overflow_kept <= 1'b1;
+      end
+
       if (status_clear) begin
-        sts_packet_error <= 1'b0;
+        sts_packet_error <= packet_error_kept || packet_error;
       end else if (packet_error) begin
         sts_packet_error <= 1'b1;
       end
       if (status_clear) begin
-        sts_warp_overflow <= 1'b0;
+        sts_warp_overflow <= warp_overflow_kept || warp_overflow_event;
       end else if (warp_overflow_event) begin
         sts_warp_overflow <= 1'b1;
       end

@@ -8,6 +8,7 @@ module rast_status (
   input  logic       warp_overflow,
   input  logic [7:0] aet_overflow,      // from the tiles
   output logic [7:0] tile_status_clear,
+  output logic       front_end_clear,
 
   output logic       sts_packet_error,
   output logic       sts_warp_overflow,
@@ -56,6 +57,7 @@ module rast_status (
   end
 
   assign tile_status_clear = tile_clear_q;
+  assign front_end_clear   = clear_q;
   assign sts_packet_error  = packet_error_q;
   assign sts_warp_overflow = warp_overflow_q;
   assign sts_aet_overflow  = aet_overflow_q;

@@ -27,7 +27,8 @@ module rast_tile_reset (
   // BACK END RESET
   // Asserted with the core reset and released two edges after the tiles' own logic, so that a
   // fragment or credit that a tile sends before its own reset takes effect still meets a back end
-  // in reset, even when the core reset is shorter than a cycle.
+  // in reset. With rst_n low for at least two cycles, every tile is held in reset for two cycles
+  // or more and sends nothing from before its reset after it.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       settle_q <= '0;

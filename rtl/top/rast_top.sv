@@ -80,6 +80,7 @@ module rast_top (
 
   logic [7:0]        aet_overflow;
   logic [7:0]        tile_status_clear;
+  logic              front_end_clear;
 
   logic              scan_en_core_q;
   logic              scan_en_fab_q;
@@ -134,6 +135,7 @@ module rast_top (
     .cmd_kind          (cmd_kind),
     .cmd_tile          (cmd_tile),
     .cmd_data          (cmd_data),
+    .status_clear      (front_end_clear),
     .sts_packet_error  (packet_error),
     .sts_warp_overflow (warp_overflow)
   );
@@ -626,6 +628,7 @@ module rast_top (
     .warp_overflow     (warp_overflow),
     .aet_overflow      (aet_overflow),
     .tile_status_clear (tile_status_clear),
+    .front_end_clear   (front_end_clear),
     .sts_packet_error  (sts_packet_error),
     .sts_warp_overflow (sts_warp_overflow),
     .sts_aet_overflow  (sts_aet_overflow)

@@ -206,7 +206,9 @@ module rast_warp (
   assign fraction = sum_q[ROUND_SHIFT-1:0];
   assign round_up = fraction[11] && ((fraction[10:0] != '0) || truncated[0]);
   assign rounded = truncated[31:0] + 32'(round_up);
-  assign in_range = ((truncated[52:31] == '0) && !((truncated[30:0] == '1) && round_up)) || (truncated[52:31] == '1);
+  // Judged on the rounded value, so a floor of -2^31 - 1 that rounds up is in range
+  assign in_range = ((truncated[52:31] == '0) && !((truncated[30:0] == '1) && round_up)) || (truncated[52:31] == '1)
+                    || ((truncated[52:32] == '1) && !truncated[31] && (truncated[30:0] == '1) && round_up);
 
   // VERTEX REGISTERS
   logic [7:0] coordinate_clk;
