@@ -126,7 +126,8 @@ uncertainty 8 ps in both modes.
 
 ``rst_n`` and ``fab_rst_n`` are active low. Each asserts asynchronously and is
 released through a two-flop synchronizer in its own domain, so the chip may
-release them at any time. Only their wire delay to the synchronizers is
+release them at any time. Each must stay low for at least two cycles of its
+own clock. Only their wire delay to the synchronizers is
 bounded, to 888.9 ps without clock latency. The back end and the tiles leave
 reset up to five core cycles after the core synchronizer releases, and the
 first packet is accepted when ``s_axis_tready`` rises, about 2 ``clk`` and

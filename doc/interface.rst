@@ -15,7 +15,9 @@ port                       dir   clock      meaning
 =========================  ====  =========  =================================================
 ``clk``                    in               core clock, 1.125 GHz
 ``rst_n``                  in    async      core reset, active low
-``fab_clk``                in               fabric clock, 500 MHz, asynchronous to ``clk``
+``fab_clk``                in               fabric clock, 500 MHz, asynchronous to ``clk``,
+                                                may start after ``clk`` and may stop at any time
+                                                (the core goes on with what it holds)
 ``fab_rst_n``              in    async      fabric reset, active low
 ``s_axis_tdata[127:0]``    in    fab_clk    packet beat
 ``s_axis_tvalid``          in    fab_clk    beat valid
@@ -32,6 +34,7 @@ port                       dir   clock      meaning
 ``sts_aet_overflow[7:0]``  out   clk        sticky: a word beyond the table depth was dropped, per tile
 ``scan_en``                in    shift      scan shift enable, seen by the chains one cycle later
 ``scan_mode``              in    shift      test mode, holds the reset synchronizers inactive
+                                                and has no other effect
 ``scan_in[73:0]``          in    shift      chain inputs: ``[63:0]`` tiles, ``[71:64]`` core, ``[73:72]`` fabric
 ``scan_out[73:0]``         out   shift      chain outputs, same order, valid only in shift
 =========================  ====  =========  =================================================
@@ -94,8 +97,9 @@ Frames and loads
 ----------------
 
 A frame replays every bin from its first word and gives rows 0 to 1599 in
-order, each exactly once. ``sts_busy`` is high from the frame's start until
-row 1599 has been transferred.
+order, each exactly once. ``sts_busy`` rises when the frame starts, once every
+earlier word is written, and falls when row 1599 has been transferred. Between
+two frames it is low for at least one cycle.
 
 The SRAMs have one port, so bins are written only between frames. Where
 requests meet, the outcome is:
@@ -104,14 +108,19 @@ requests meet, the outcome is:
 case                                        outcome
 ==========================================  ===========================================
 record arrives during a frame               it waits in the front end, with later
-                                            packets behind it, until the frame ends
+                                            packets behind it, until the frame ends.
+                                            Its ``sts_warp_overflow`` may rise before
+                                            the frame ends, ``sts_bin_overflow`` only
+                                            after it.
 frame packet during a frame                 waits until the running frame ends
 frame packet while a load is in progress    waits until every earlier word is written
 warp packet during a frame or a load        takes effect for the records after it;
                                             records before it keep the old coefficients
 bin clear during a frame                    waits until the frame ends
 status clear during a frame                 waits until the frame ends, so flags
-                                            set during the frame are cleared too
+                                            set during the frame are cleared too.
+                                            Flags set by packets that arrive after it
+                                            are kept.
 malformed packet during a frame             ``sts_packet_error`` may rise before or
                                             after the frame ends (the order is free)
 full bin (256 words)                        the word is dropped, ``sts_bin_overflow[t]``
@@ -135,22 +144,29 @@ event                       effect
 ==========================  =======================================================
 ``rst_n`` low               Every core register is reset: bins empty, warp back to
                             its reset value, threshold 512, offset 0, status
-                            clear, frame stopped. ``row_valid`` is low and
-                            ``s_axis_tready`` low while the reset and its
-                            synchronizer release last. The ingress FIFO is
-                            flushed on both sides. If the host was in the middle
-                            of a packet, the write side keeps accepting and
-                            discarding its beats up to ``s_axis_tlast``, so the
+                            clear, frame stopped. ``s_axis_tready`` falls as
+                            soon as either reset asserts and ``row_valid`` at
+                            the first ``clk`` edge after ``rst_n`` falls, and
+                            both stay low until the synchronizer releases. The
+                            ingress FIFO is flushed on both sides. If the host
+                            was in the middle of a packet, the write side keeps
+                            accepting and discarding its beats up to
+                            ``s_axis_tlast``, without setting a flag, so the
                             first beat after that is taken as a header.
 ``fab_rst_n`` low           The fabric side is reset, the ingress FIFO is flushed
                             on both sides and the parser discards the partial
                             packet it held. ``s_axis_tready`` is low during the
                             reset. A running frame and the bins are not
                             affected, and a load in progress finishes the records
-                            already parsed.
+                            already parsed. Packets still in the ingress FIFO are
+                            lost, and every packet already parsed takes effect
+                            once.
 both                        As ``rst_n``, and the write side starts at a packet
                             boundary.
 ==========================  =======================================================
+
+``rst_n`` must stay low for at least two ``clk`` cycles, and ``fab_rst_n`` for
+at least two ``fab_clk`` cycles.
 
 A port never accepts a transfer while the logic behind it is in reset. The
 first packet may be sent in the first cycle after a reset ends: it is accepted
@@ -196,12 +212,14 @@ Every tile port is registered on both sides of the boundary.
 port                       dir   meaning
 =========================  ====  ==================================================
 ``clk``                    in    core clock
-``rst_n``                  in    synchronous reset from the top, active low
+``rst_n``                  in    synchronous reset from the top, active low, held low
+                                 for at least two cycles
 ``feed_valid``             in    a bin word or the end of the bin
 ``feed_end``               in    with ``feed_valid``: end of the bin, no word
 ``feed_data[127:0]``       in    bin word
 ``feed_credit``            out   one staging entry freed, a word's or the end marker's
-``cfg_frame``              in    one-cycle pulse: frame start
+``cfg_frame``              in    one-cycle pulse: frame start, the first feed word
+                                 may follow it by one cycle
 ``cfg_threshold[9:0]``     in    valid with ``cfg_frame``
 ``cfg_offset[16:0]``       in    signed, 1/4096 column, valid with ``cfg_frame``
 ``frag_valid``             out   a 64-bit fragment of the next row
