@@ -176,10 +176,10 @@ flow-top-clean:
 	$(ORFS_TOP) clean_all
 
 # CI
-# The tile from a clean build through global placement, with its checks.
+# The tile from a clean build through detailed placement, with its checks.
 .PHONY: flow-ci
 flow-ci:
-	FLOW_WORK=$(FLOW_WORK)/ci $(FLOW_DIR)/scripts/ci_global_place.sh
+	FLOW_WORK=$(FLOW_WORK)/ci $(FLOW_DIR)/scripts/ci_place.sh
 
 # ECO AFTER ROUTING
 # A stage between detailed routing and fill. The routed database is timed in

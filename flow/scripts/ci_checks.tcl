@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # CONSTRAINTS
 # A name that matches nothing shows as an STA warning in this log, and every
-# other finding as a line starting with "CI FAIL". ci_global_place.sh counts
+# other finding as a line starting with "CI FAIL". ci_place.sh counts
 # both.
 read_sdc $::env(RAST_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

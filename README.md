@@ -165,7 +165,7 @@ Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the model's own checks, the testbench with its coverage, the tile through global placement with its checks, and `signoff run --early` at both levels; the mutant draws are left out (see RTL freeze) |
+| `make test` | the test command: the model's own checks, the testbench with its coverage, the tile through detailed placement with its checks and the floorplan and scan targets (every target but the chain length that `signoff/pending` lists as `tile_scan_chains`), and `signoff run --early` at both levels; the mutant draws are left out (see RTL freeze) |
 | `make mutants` | the mutant draws of both levels, alone, at two threads |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile`, `make top` | each level through detailed placement, with the floorplan check and a layout picture |
