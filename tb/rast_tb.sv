@@ -607,9 +607,9 @@ module rast_tb;
     send_segment();
     fabric_reset(8);
     send_segment(1'b1);
-    check_flags("after fabric reset");
     if (frame_count != 1 || row_count < 300)
       error($sformatf("the running frame did not continue: frame %0d row %0d", frame_count, row_count));
+    check_flags("after fabric reset");
     wait_frames(3);
     expect_idle("after the frames");
     check_flags("after the frames");
