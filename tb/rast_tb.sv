@@ -95,8 +95,13 @@ module rast_tb;
   string test_name = "";
   int seed = 1;
 
+  // Cleared first, so that a run of several tests never reads the lines of an earlier case.
   task automatic load_case();
     string base;
+    foreach (packet_mem[i]) packet_mem[i] = {4'hf, 128'b0};
+    foreach (pattern_mem[i]) pattern_mem[i] = '0;
+    foreach (frame_mem[i]) frame_mem[i] = NO_FRAME;
+    foreach (flag_mem[i]) flag_mem[i] = 20'h80000;
     base = {"tests/cases/", test_name};
     $readmemh({base, "_packets.hex"}, packet_mem);
     $readmemh({base, "_rows.hex"}, pattern_mem);
@@ -106,7 +111,8 @@ module rast_tb;
 
   // ERRORS AND WATCHDOG
   int errors = 0;
-  longint watchdog_limit = 200000;
+  longint test_start_cycle = 0;
+  longint watchdog_limit = 200000;          // core cycles from the test's start
 
   task automatic finish_run();
     if (errors == 0)
@@ -120,7 +126,7 @@ module rast_tb;
 
   task automatic error(input string message);
     errors++;
-    $display("ERROR %0t cycle %0d: %s", $realtime, cycle, message);
+    $display("ERROR %0t cycle %0d %s: %s", $realtime, cycle, test_name, message);
     if (errors >= MAX_ERRORS) begin
       $display("too many errors, run stopped");
       finish_run();
@@ -128,10 +134,10 @@ module rast_tb;
   endtask
 
   always @(posedge clk) begin
-    if (cycle > watchdog_limit) begin
+    if (cycle - test_start_cycle > watchdog_limit) begin
       errors++;
-      $display("ERROR watchdog: run still going after %0d core cycles, at frame %0d row %0d, %0d beats sent",
-               cycle, frame_count, row_count, beats_sent);
+      $display("ERROR watchdog: %s still going after %0d core cycles, at frame %0d row %0d, %0d beats sent",
+               test_name, cycle - test_start_cycle, frame_count, row_count, beats_sent);
       $display("BENCH FAIL");
       $finish;
     end
@@ -661,24 +667,24 @@ module rast_tb;
     check_flags("after the queued packets");
   endtask
 
-  // MAIN
-  initial begin
-    $timeformat(-9, 1, " ns", 0);
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    trace_beats = $test$plusargs("trace");
+  // TEST SEQUENCE
+  // Each test starts from reset with its own case files, so a run may name several.
+  task automatic run_test();
+    test_start_cycle = cycle;
+    watchdog_limit = 200000;
+    packet_pointer = 0;
+    flag_pointer = 0;
+    frame_count = 0;
+    row_count = 0;
+    beats_sent = 0;
+    stall_percent = 0;
+    stall_left = 0;
+    gap_percent = 0;
     fab_random = 32'h1234_5678 ^ seed;
     core_random = 32'h8765_4321 ^ (seed * 7919);
     for (int i = 0; i < 8; i++)
       frame_end_cycle[i] = 0;
 
-    if (test_name == "") begin
-      $display("ERROR no +test= given");
-      $display("BENCH FAIL");
-      $finish;
-    end
     load_case();
     reset_both();
     check_flag_value('0, "after reset");
@@ -701,7 +707,35 @@ module rast_tb;
     endcase
 
     check_case_used();
-    $display("%s: %0d frames, %0d beats, %0d core cycles", test_name, frame_count, beats_sent, cycle);
+    $display("%s: %0d frames, %0d beats, %0d core cycles", test_name, frame_count, beats_sent, cycle - test_start_cycle);
+  endtask
+
+  // MAIN
+  initial begin
+    string tests;
+    int first;
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", tests))
+      tests = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace_beats = $test$plusargs("trace");
+
+    if (tests == "") begin
+      $display("ERROR no +test= given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // +test=NAME or +test=NAME,NAME,...
+    first = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        test_name = tests.substr(first, i - 1);
+        run_test();
+        first = i + 1;
+      end
+    end
     finish_run();
   end
 
