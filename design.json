@@ -83,7 +83,7 @@
       "+test=overflow",
       "+test=loadorder",
       "+test=stall +seed=1",
-      "+test=resets",
+      "+test=resets,flush",
       "+test=malformed",
       "+test=thresholds",
       "+test=restart"

@@ -667,6 +667,40 @@ module rast_tb;
     check_flags("after the queued packets");
   endtask
 
+  task automatic test_flush();
+    int delays [4] = '{2, 7, 10, 12};
+    watchdog_limit = 70000;
+
+    // warp, then a bin clear after the warp has settled
+    send_segment();
+    wait_cycles(500);
+    send_segment();
+
+    // a fabric reset at each delay after a record, with the front end idle again before the next
+    foreach (delays[i]) begin
+      send_segment();
+
+      // fab_rst_n falls this many fabric edges after the edge that took the last beat
+      repeat (delays[i] - 1) fab_step();
+      fabric_reset(20);
+      wait_cycles(1000);
+    end
+    send_segment();
+
+    // Two records wait behind the running frame. The fabric reset starts before the frame's end and
+    // lasts until well after the front end has passed both records on.
+    wait_rows(0, 100);
+    send_segment();
+    wait_rows(0, ROWS - 1);
+    if (!sts_busy || frame_count != 0)
+      error("the first frame ended before the fabric reset");
+    fabric_reset(100);
+    send_segment(1'b1);
+    wait_frames(2);
+    expect_idle("after the frames");
+    check_flags("after the frames");
+  endtask
+
   // TEST SEQUENCE
   // Each test starts from reset with its own case files, so a run may name several.
   task automatic run_test();
@@ -703,6 +737,7 @@ module rast_tb;
       "malformed": test_malformed();
       "thresholds": test_thresholds();
       "restart": test_restart();
+      "flush": test_flush();
       default: error({"unknown test ", test_name});
     endcase
 

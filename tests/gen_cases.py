@@ -128,6 +128,13 @@ class Case:
         self.flags.append(status.packet_error << 17 | status.warp_overflow << 16
                           | status.bin_overflow << 8 | status.aet_overflow)
 
+    def uncheck(self, frame, rows, mirrors):
+        for row in rows:
+            value, mask = frame.rows[row]
+            for mirror in mirrors:
+                mask &= ~(1 << mirror)
+            frame.rows[row] = (value, mask)
+
     def core_reset(self):
         self.model.reset()
 
@@ -1059,10 +1066,59 @@ def case_restart():
     return case
 
 
+# FABRIC RESET AFTER A RECORD
+
+COARSE = Warp(columns_per_unit=1 / 64)
+FLUSH_DELAYS = (2, 7, 10, 12)  # fabric cycles from a record's last beat to fab_rst_n low
+
+
+def flush_record(index):
+    """Mirrors 6 columns wide from 0.703 of a row down for three rows, so the top row reads 304 codes once
+    and 608 twice. Returns the record, its top row and its mirrors."""
+    row = 300 + 200 * index
+    mirror = 100 + 64 * index
+    y_top = 64 * row + 45
+    x_left = 64 * mirror
+    return trapezoid_packet(y_top, y_top + 192, x_left, x_left + 384, x_left, x_left + 384), row, range(mirror, mirror + 6)
+
+
+def case_flush():
+    case = Case("flush")
+    records = [flush_record(index) for index in range(len(FLUSH_DELAYS) + 2)]
+    first = records[:len(FLUSH_DELAYS)]
+
+    case.send(COARSE.packet())
+    case.segment()
+    case.send(bin_clear_packet())
+    case.segment()
+    for packet, _, _ in first:
+        case.send(packet)
+        case.segment()
+    case.send(frame_packet(512, 0))
+    case.segment()
+
+    # two records wait behind the running frame
+    case.send(*[packet for packet, _, _ in records[len(first):]])
+    case.segment()
+    case.send(frame_packet(512, 0))
+    case.segment()
+    case.check_flags()
+
+    # The rows below a record's top row read 1 with one copy and 0 with none.
+    for frame, shown in zip(case.frames, (first, records)):
+        for _, row, mirrors in shown:
+            value, mask = frame.rows[row]
+            if value & sum(1 << mirror for mirror in mirrors) or not frame.rows[row + 1][0] >> mirrors[0] & 1:
+                raise ValueError(f"flush: record at row {row} does not read dark above and lit below")
+            case.uncheck(frame, range(row + 1, row + 4), mirrors)
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     builders = [case_workload, case_offsets, case_thin, case_rowclip, case_diagonal, case_overflow,
-                case_loadorder, case_stall, case_resets, case_malformed, case_thresholds, case_restart]
+                case_loadorder, case_stall, case_resets, case_malformed, case_thresholds, case_restart,
+                case_flush]
     names = sys.argv[1:]
     for builder in builders:
         if not names or builder.__name__[5:] in names:
