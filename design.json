@@ -84,7 +84,7 @@
       "+test=loadorder",
       "+test=stall +seed=1",
       "+test=resets,flush",
-      "+test=malformed",
+      "+test=malformed,warprange",
       "+test=thresholds",
       "+test=restart"
     ]

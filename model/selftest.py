@@ -274,6 +274,13 @@ def check_record_outcomes():
     big = (1 << 31) - 1
     flag, stream = geometry.split_record((big, 0, 0, 0, big, 0), (0, 10, 0, big, 0, big))
     expect(flag == "warp_overflow" and not stream, "warp overflow refused")
+
+    # range edge: -2^31 - 1/2 rounds to -2^31 (even) and stays, -2^31 - 1 leaves
+    lowest = -(1 << 31)
+    edge = (0, ROW, lowest, COLUMN, lowest, COLUMN)
+    for offset, wanted in ((-(1 << 11), None), (-(1 << 10), None), (-(1 << 11) - 1, "warp_overflow")):
+        flag, _ = geometry.split_record((1 << 12, 0, offset, 0, 1 << 12, 0), edge)
+        expect(flag == wanted, f"vertex {offset / 4096} from -2^31 gives {flag}")
     flag, stream = geometry.split_record(UNIT_WARP, (-5 * ROW, -ROW, 0, COLUMN, 0, COLUMN))
     expect(flag is None and not stream, "shape above row 0 gives nothing")
     flag, stream = geometry.split_record(UNIT_WARP, (0, 1600 * ROW, 60 * COLUMN, 70 * COLUMN, 60 * COLUMN, 70 * COLUMN))

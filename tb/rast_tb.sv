@@ -458,6 +458,21 @@ module rast_tb;
     check_flag_value(expected[17:0], label);
   endtask
 
+  // Compares at once, for flags that must hold at a given point.
+  task automatic check_flags_now(input string label);
+    logic [19:0] expected;
+    if (flag_pointer >= FLAG_LINES || flag_mem[flag_pointer][19]) begin
+      error({label, ": flags file has no check left"});
+      return;
+    end
+    expected = flag_mem[flag_pointer];
+    flag_pointer++;
+    if (flags != expected[17:0])
+      error($sformatf("%s: flags packet_error %0b warp_overflow %0b bin_overflow %h aet_overflow %h, expected %0b %0b %h %h",
+                      label, flags[17], flags[16], flags[15:8], flags[7:0],
+                      expected[17], expected[16], expected[15:8], expected[7:0]));
+  endtask
+
   task automatic check_case_used();
     if (packet_pointer >= PACKET_LINES || packet_mem[packet_pointer][131:128] != 4'hf)
       error($sformatf("packet file not used up at line %0d", packet_pointer));
@@ -701,6 +716,19 @@ module rast_tb;
     check_flags("after the frames");
   endtask
 
+  task automatic test_warprange();
+    watchdog_limit = 40000;
+    send_segment();
+    wait (sts_busy);
+    @(negedge clk);
+    check_flags_now("at the frame's start");
+    wait_frames(1);
+    expect_idle("after the frame");
+    check_flags("after the frame");
+    send_segment();
+    check_flags("after the record below the range");
+  endtask
+
   // TEST SEQUENCE
   // Each test starts from reset with its own case files, so a run may name several.
   task automatic run_test();
@@ -738,6 +766,7 @@ module rast_tb;
       "thresholds": test_thresholds();
       "restart": test_restart();
       "flush": test_flush();
+      "warprange": test_warprange();
       default: error({"unknown test ", test_name});
     endcase
 

@@ -1114,11 +1114,43 @@ def case_flush():
     return case
 
 
+# WARP RANGE EDGE
+
+def case_warprange():
+    case = Case("warprange")
+    lowest = -(1 << 31)
+
+    # vertices that round to -2^31 from a tie and from a quarter below it, in x and in y
+    band = trapezoid_packet(409600, 450560, lowest, 1228800, lowest + 2, 1228800)
+    case.send(warp_packet(4096, 0, -2048, 0, 4096, 0), band)
+    band = trapezoid_packet(819200, 860160, lowest, 1228800, lowest + 2, 1228800)
+    case.send(warp_packet(4096, 0, -1024, 0, 4096, 0), band)
+    case.send(warp_packet(4096, 0, 0, 0, 4096, -2048),
+              trapezoid_packet(lowest, units(50), units(350), units(450), units(350), units(450)))
+    case.check_flags()
+    case.send(frame_packet(512, 0))
+    case.segment()
+    case.check_flags()
+
+    # a vertex that rounds to -2^31 - 1
+    case.send(warp_packet(4096, 0, -2049, 0, 4096, 0), trapezoid_packet(units(300), units(310), lowest, 1228800,
+                                                                         lowest + 2, 1228800))
+    case.segment()
+    case.check_flags()
+
+    rows = case.frames[0].rows
+    full = (1 << 300) - 1, ((1 << 350) - 1) ^ ((1 << 450) - 1)
+    if any(rows[row] != (full[0], (1 << 512) - 1) for row in (*range(100, 110), *range(200, 210))) \
+            or any(rows[row][0] != full[1] for row in range(50)) or not case.model.status.warp_overflow:
+        raise ValueError("warprange: the records do not give the expected rows and flags")
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     builders = [case_workload, case_offsets, case_thin, case_rowclip, case_diagonal, case_overflow,
                 case_loadorder, case_stall, case_resets, case_malformed, case_thresholds, case_restart,
-                case_flush]
+                case_flush, case_warprange]
     names = sys.argv[1:]
     for builder in builders:
         if not names or builder.__name__[5:] in names:
