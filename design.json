@@ -80,7 +80,7 @@
       "+test=thin",
       "+test=rowclip",
       "+test=diagonal",
-      "+test=overflow",
+      "+test=overflow,clearorder",
       "+test=loadorder",
       "+test=stall +seed=1",
       "+test=resets,flush",

@@ -473,6 +473,24 @@ module rast_tb;
                       expected[17], expected[16], expected[15:8], expected[7:0]));
   endtask
 
+  // Samples the flags at every core cycle until the last row of the running frame is about to be
+  // transferred, and reports any flag that falls.
+  task automatic hold_flags_to_frame_end(input string label);
+    logic [17:0] previous;
+    longint start;
+    start = cycle;
+    previous = flags;
+    forever begin
+      @(negedge clk);
+      if ((previous & ~flags) != '0)
+        error($sformatf("%s: flags fell from %h to %h %0d cycles after the clear, at frame %0d row %0d",
+                        label, previous, flags, cycle - start, frame_count, row_count));
+      previous = flags;
+      if (row_valid && row_last)
+        break;
+    end
+  endtask
+
   task automatic check_case_used();
     if (packet_pointer >= PACKET_LINES || packet_mem[packet_pointer][131:128] != 4'hf)
       error($sformatf("packet file not used up at line %0d", packet_pointer));
@@ -729,6 +747,34 @@ module rast_tb;
     check_flags("after the record below the range");
   endtask
 
+  task automatic test_clearorder();
+    watchdog_limit = 70000;
+    send_segment();
+    check_flags("after the load");
+
+    // status clear once row 200 is out, nothing behind it
+    send_segment();
+    wait_rows(0, 200);
+    send_segment();
+    hold_flags_to_frame_end("first frame");
+    check_flags_now("last row of the first frame");
+    wait_frames(1);
+    expect_idle("after the first frame");
+    check_flags("after the first frame");
+
+    // a malformed packet and a warp overflow behind the clear
+    send_segment();
+    wait_rows(1, 200);
+    send_segment();
+    fork
+      hold_flags_to_frame_end("second frame");
+      send_segment();
+    join
+    wait_frames(2);
+    expect_idle("after the second frame");
+    check_flags("after the second frame");
+  endtask
+
   // TEST SEQUENCE
   // Each test starts from reset with its own case files, so a run may name several.
   task automatic run_test();
@@ -767,6 +813,7 @@ module rast_tb;
       "restart": test_restart();
       "flush": test_flush();
       "warprange": test_warprange();
+      "clearorder": test_clearorder();
       default: error({"unknown test ", test_name});
     endcase
 

@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import geometry  # noqa: E402
 import tile  # noqa: E402
-from rast_model import (RastModel, bin_clear_packet, frame_packet, q8_24, raw_packet,  # noqa: E402
+from rast_model import (RastModel, Status, bin_clear_packet, frame_packet, q8_24, raw_packet,  # noqa: E402
                         status_clear_packet, trapezoid_packet, warp_packet)
 
 CASES = ROOT / "tests" / "cases"
@@ -123,8 +123,9 @@ class Case:
     def segment(self):
         self.lines.append(TAG_SEGMENT << 128)
 
-    def check_flags(self):
-        status = self.model.status
+    def check_flags(self, status=None):
+        """Flags for the next check, the model's present ones unless given."""
+        status = status or self.model.status
         self.flags.append(status.packet_error << 17 | status.warp_overflow << 16
                           | status.bin_overflow << 8 | status.aet_overflow)
 
@@ -1146,11 +1147,46 @@ def case_warprange():
     return case
 
 
+# STATUS CLEAR DURING A FRAME
+
+def case_clearorder():
+    case = Case("clearorder")
+    overflow = trapezoid_packet(0, 64, 1 << 30, 1 << 30, 1 << 30, 1 << 30)
+
+    # 17 stripe-wide records over rows 1400.3 to 1403.3 overflow every table late in the frame
+    rows = [trapezoid_packet(89619, 89811, 64 * STRIPE_LEFT, 64 * STRIPE_RIGHT, 64 * STRIPE_LEFT, 64 * STRIPE_RIGHT)
+            for _ in range(17)]
+    case.send(raw_packet(0xEE << 120), COARSE.packet(), *rows, overflow)
+    case.segment()
+    case.check_flags()
+
+    # a status clear at row 200 takes every flag of the frame at its end
+    case.send(frame_packet(512, 0))
+    case.segment()
+    case.send(status_clear_packet())
+    case.segment()
+    case.check_flags(case.frames[0].status)
+    case.check_flags()
+
+    # flags raised after the clear survive it
+    case.send(frame_packet(512, 0))
+    case.segment()
+    case.send(status_clear_packet())
+    case.segment()
+    case.send(raw_packet(0xEE << 120), overflow)
+    case.segment()
+    case.check_flags()
+
+    if case.frames[0].status != Status(True, True, 0, 0xFF) or case.model.status != Status(True, True, 0, 0):
+        raise ValueError(f"clearorder: flags {case.frames[0].status} at the first frame's end")
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     builders = [case_workload, case_offsets, case_thin, case_rowclip, case_diagonal, case_overflow,
                 case_loadorder, case_stall, case_resets, case_malformed, case_thresholds, case_restart,
-                case_flush, case_warprange]
+                case_flush, case_warprange, case_clearorder]
     names = sys.argv[1:]
     for builder in builders:
         if not names or builder.__name__[5:] in names:
