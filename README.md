@@ -267,9 +267,12 @@ register nearest its own registers' mean arrival, and the flat session reads
 the SDC with it (`RAST_REFERENCE_PINS`). Flat, the mean would take in the
 tiles' flops, 77 ps later at SS than the top's own in r22.
 
-The testbench's twelve runs take 39 to 47 s together in the sign-off tool's
-count, against the 40 s that it aims at, depending on the other load on the
-machine. They simulate 529,000 core cycles, and loading records through the
-front end's shared arithmetic, at about 230 cycles a record, takes about half
-of them (`thresholds` alone loads 520 records).
+The testbench holds fifteen tests in the twelve runs that the sign-off tool
+allows, so `flush`, `warprange` and `clearorder` share a run with `resets`,
+`malformed` and `overflow` (`+test=resets,flush`), each test starting from its
+own reset. The runs' wall times add up to 31 s in the sign-off bench check,
+against the 40 s that it aims at, and more on a loaded machine. They simulate
+623,000 core cycles, and loading records through the front end's shared
+arithmetic, at about 230 cycles a record, takes about half of them
+(`thresholds` alone loads 520 records).
 
