@@ -130,8 +130,9 @@ Second review
 Changes after the RTL freeze
 ----------------------------
 
-Each change below had an independent review against the specification's
-pipeline, with the proofs and benches named.
+The first two changes below had an independent review against the
+specification's pipeline, with the proofs and benches named. Each of the front
+end's three has a testbench run that fails on the previous RTL.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +180,27 @@ pipeline, with the proofs and benches named.
        and a proof that the sequencer never reads an empty table or fills it
        past 16); tile unit bench, seeds 1 to 6. The change has not yet been
        through a routed run.
+   * - A fabric reset that comes while the warp takes a parsed record, or
+       while a record waits behind a running frame, files that record twice:
+       the parser's read-side reset branch left its record register full.
+     - high
+     - The record register is freed when the warp takes the record during the
+       reset, as it is outside it. No other handshake of that branch keeps a
+       stale request.
+     - testbench ``flush`` (four reset delays after the record's last beat,
+       and two records waiting behind a frame)
+   * - A vertex whose sum rounds up to -2^31 from a floor of -2^31 - 1 is
+       dropped with ``sts_warp_overflow``, on X and on Y.
+     - medium
+     - The warp judges the range on the rounded value.
+     - testbench ``warprange`` (ties and a quarter below -2^31 kept, -2^31 - 1
+       refused)
+   * - A status clear sent during a frame clears ``sts_packet_error`` and
+       ``sts_warp_overflow`` when the parser hands it on, ahead of the frame's
+       end, while the bin and table flags clear after it.
+     - medium
+     - The parser clears its flags when the binner executes the clear, keeps
+       those raised after the clear was handed on, and holds back a second
+       clear until the first has been executed.
+     - testbench ``clearorder`` (every flag sampled each cycle from the clear
+       to row 1599, then all clear, and flags of later packets kept)

@@ -47,7 +47,7 @@ named.
 ## RTL freeze
 
 The RTL is frozen at commit `eb3af77`. A later RTL change needs a reason from
-a report, a review or a failing test. Five have been made since:
+a report, a review or a failing test. Six have been made since:
 
 - Each feeder compares against its own register of the new word's start row
   (`d651387`), because the binner's word bus crossed the die into the compare
@@ -78,6 +78,14 @@ a report, a review or a failing test. Five have been made since:
   that the head and every slot below the count equal those of the previous
   table, that the sequencer never reads it empty and that the count stays at
   most 16. In r20 the gates are off the failing paths.
+- The top's front end mends three faults that the testbench now catches
+  (`1985347`, `doc/design_review.rst`, "Changes after the RTL freeze"). The
+  parser frees its record register when the warp takes the record during a
+  fabric reset, which had filed the record twice (`flush`). The warp judges
+  its range on the rounded vertex, so a vertex that rounds to -2^31 is kept
+  (`warprange`). The parser clears its two flags when the binner executes a
+  status clear, after the running frame, and keeps those raised by later
+  packets (`clearorder`).
 
 With the Booth digits, the top's mutant draw moved, and two of its mutants
 (15 and 18) are equivalent but their proofs take about as long as the
