@@ -248,7 +248,9 @@ placement and routing stay, and only the GDS is streamed again.
   it the next lower. Sign-off holds port registers within 5% of the period
   (44.4 ps) of that mean. A branch moves only where each of its registers has
   the hold margin and ``VT_TRIM_SHIFT_RESERVE`` (8 ps) more in shift mode
-  before the stage, since the later capture costs hold there.
+  before the stage on the paths that the move shortens: the paths that they
+  capture where the branch moves later, those that they launch where it moves
+  earlier.
 - Then, before any cell is offered a higher threshold,
   every cell on a path whose setup slack at SS is under the rescue target
   (``VT_RESCUE_TARGET``, 5 ps) takes its next lower threshold (RVT to LVT,

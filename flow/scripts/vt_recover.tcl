@@ -42,8 +42,8 @@ puts "vt recovery: leakage of [dict size $leakage] masters"
 set shift {}
 set stream [open $::env(REPORTS_DIR)/vt_before_shift_slack.txt]
 while {[gets $stream line] >= 0} {
-  lassign [regexp -all -inline {\S+} $line] name setup hold
-  dict set shift $name [list $setup $hold]
+  lassign [regexp -all -inline {\S+} $line] name setup hold capture launch
+  dict set shift $name [list $setup $hold $capture $launch]
 }
 close $stream
 
@@ -197,7 +197,9 @@ proc twin {master_name from to} {
 # their two levels moved them 18.5 ps later at SS and 4.7 ps at FF (r23). A
 # branch moves only where each of its registers has the hold margin and
 # RAST_VT_TRIM_SHIFT_RESERVE ps more in shift mode, which is timed after the
-# stage only.
+# stage only, on the paths that the move shortens: those that the registers
+# capture where the branch moves later, those that they launch where it moves
+# earlier.
 set trim_offset $::env(RAST_VT_TRIM_OFFSET)
 set trim_reserve $::env(RAST_VT_TRIM_SHIFT_RESERVE)
 set trimmed {}
@@ -288,8 +290,10 @@ dict for {gate registers} $gates {
   lassign [gate_offsets $gate $registers $means] late_min late_max early_min early_max
   if {min($late_min, $early_min) < -$trim_offset} {
     set step {L R SL L}
+    set side 2
   } elseif {max($late_max, $early_max) > $trim_offset} {
     set step {L SL R L}
+    set side 3
   } else {
     continue
   }
@@ -297,12 +301,13 @@ dict for {gate registers} $gates {
   set reserve [expr {$hold_margin + $trim_reserve}]
   set short 0
   foreach inst $branch_registers {
-    if {![dict exists $shift [$inst getName]] || [lindex [dict get $shift [$inst getName]] 1] < $reserve} {
+    if {![dict exists $shift [$inst getName]] || [lindex [dict get $shift [$inst getName]] $side] < $reserve} {
       incr short
     }
   }
   if {$short} {
-    puts "vt trim: [$gate getName] left alone, $short of its registers under $reserve ps of shift hold"
+    puts "vt trim: [$gate getName] left alone, $short of its registers under $reserve ps of shift hold on the paths\
+      that [expr {$side == 2 ? "they capture" : "they launch"}]"
     continue
   }
   set moved 0

@@ -109,7 +109,8 @@ foreach vt {SL L R} {
 
 # SLACK BY INSTANCE
 # Worst setup and hold slack over each cell's pins, for the recovery step, in
-# the constraints' unit (ps)
+# the constraints' unit (ps), then the worst hold at its data inputs (paths it
+# captures) and at its outputs (paths it launches)
 if {[info exists ::env(RAST_VT_SLACKS)]} {
   set stream [open $::env(REPORTS_DIR)/vt_${step}_${mode}_slack.txt w]
   foreach inst [$block getInsts] {
@@ -119,11 +120,18 @@ if {[info exists ::env(RAST_VT_SLACKS)]} {
     }
     set setup 1e6
     set hold 1e6
+    set capture 1e6
+    set launch 1e6
     foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
       set setup [expr {min($setup, [get_property $pin slack_max])}]
       set hold [expr {min($hold, [get_property $pin slack_min])}]
+      if {[get_property $pin direction] eq "output"} {
+        set launch [expr {min($launch, [get_property $pin slack_min])}]
+      } elseif {[get_property $pin lib_pin_name] ne "CLK"} {
+        set capture [expr {min($capture, [get_property $pin slack_min])}]
+      }
     }
-    puts $stream "[$inst getName] $setup $hold"
+    puts $stream "[$inst getName] $setup $hold $capture $launch"
   }
   close $stream
 }
