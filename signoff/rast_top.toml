@@ -34,8 +34,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_en is registered once in each domain, so every SE pin is low in functional mode from the second cycle with scan_en low"
 
 [[retimed]]
-registers = ["u_front_end.u_arith.u_multiplier.rows_1_q[0][13]", "u_front_end.u_arith.u_multiplier.rows_1_q[0][14]", "u_front_end.u_arith.u_multiplier.rows_1_q[0][16]"]
-reason = "synthesis flattens the multiplier's three row registers into one vector with row 0 in the top bits (rows_1_q[141], [142] and [144] here), and the check pairs every row bit but these three; their D inputs were proved equal to the RTL's next states by SAT on r09's netlists (runs/multiplier_pairing.rst), and make check-multiplier compares every bit of a_0, b_0, rows_1_q, sum_2 and carry_2 of the final netlist with the RTL each cycle"
+registers = ["u_front_end.u_arith.u_multiplier.rows_1_q[0][11]", "u_front_end.u_arith.u_multiplier.rows_1_q[0][12]", "u_front_end.u_arith.u_multiplier.rows_1_q[0][13]", "u_front_end.u_arith.u_multiplier.rows_1_q[0][14]"]
+reason = "synthesis flattens the multiplier's three row registers into one vector with row 0 in the top bits (rows_1_q[139] to [142] here), and the check pairs every row bit but these four; make check-multiplier compares every bit of a_0, b_0, rows_1_q, sum_2 and carry_2 of the final netlist with the RTL each cycle, and a SAT proof on r09's netlists showed the D inputs of two of them, rows_1_q[0][13] and [0][14], equal to the RTL's next states (runs/multiplier_pairing.rst)"
 
 # Port budgets in the mode that the specification leaves open: the test ports
 # in func get 20% of the core period, the functional ports in shift 20% of
