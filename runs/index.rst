@@ -382,3 +382,25 @@ a run reaches those stages. Records of the runs follow the table.
      - 0 (deck on 344 windows); LVS passes
      - top's own 54,203 (SLVT 1.8%, RVT 76.6%)
      - dies as r07 (frozen)
+   * - `r24 <r24_make_signoff.rst>`__
+     - tile
+     - front end mended (``1985347``)
+     - ``make signoff`` from a clean clone, ECO round and Vt stage: SIGNOFF PASS, 27 groups
+     - tile +2.75 (sign-off; -11.81 after the ECO round, -44.49 before it)
+     - 0
+     - met: +6.1 ps func, +5.4 ps shift at FF (sign-off)
+     - none
+     - 0 (deck on 36 of 169 windows); LVS passes
+     - tile 68,085 (SLVT 10.4%, RVT 69.3%)
+     - dies as r07 (frozen)
+   * - `r24 <r24_make_signoff.rst>`__
+     - top
+     - front end mended (``1985347``)
+     - the same ``make signoff``, on r24's tile: SIGNOFF FAIL (rtl, slack, clocks), flat timing and view read-back missed
+     - top +7.88 (sign-off; -3.66 after the ECO round, -49.30 before it)
+     - 0
+     - func +0.09 ps, shift -3.32 ps at FF, 1 endpoint (sign-off)
+     - none
+     - 0 (deck on 344 windows); LVS passes
+     - top's own 51,586 (SLVT 1.9%, RVT 76.0%)
+     - dies as r07 (frozen)

@@ -13,36 +13,32 @@ transfer.
 ![rast_top after routing: two columns of four tiles, shown as their abstracts, with the SRAMs, the front end and the row join routed in the spine](doc/images/rast_top_routed.png)
 
 The picture is the flow's own final routing image (OpenROAD-flow-scripts'
-final report) of run r23, copied as it was written (r22's routing, which r23
-kept).
+final report) of run r24, copied as it was written.
 
-Both levels pass their sign-off, each carried through the build's own steps
-by hand rather than in one clean `make signoff`. The tile: t22v carried r21's
-routed tile (a clean build of `35f1166` with one ECO round) through the Vt
-stage of `5da99c8`, the final report, the views and `signoff run --record`:
-SIGNOFF PASS at `rast_tile`, 27 groups, setup +0.40 ps at SS, hold +12.6 ps
-in func and +5.1 ps in shift at FF, port register skew 36.7 ps, drop 0.66%,
-18.61 mW ([r22 and t22v](runs/r22_top_on_passing_tile.rst)). The top: r22
-rebuilt it from synthesis on t22v's tile views with the top's first ECO
-round, and r23 took r22's filled top through the Vt stage of `1648f23`, whose
-new steps trim a clock gate's branch by threshold where its port registers
-lie far from the mean and take the cells of a path short of hold one
-threshold higher, then the final report, GDS, views, the project's checks
-and `signoff run --record` from `9c1b219`: SIGNOFF PASS at `rast_top`, 29
-groups, setup +7.85 ps at SS, hold +2.73 ps in func and +0.65 ps in shift at
-FF, port register skew 32.4 ps at most (FF), clock slew 29.2 ps at TT, drop
-1.47%, 225.9 mW, mutant draw 27 of 30 and 19 of 20
-([r23](runs/r23_vt_trim_hold_rescue.rst)). Nothing was routed again. The
-design is not yet released: one clean `make signoff` has not built both
-levels, and the top's timing view misses its read-back check. The top's
-figures are estimates on the SRAM's typical model. On this machine one
-clean `make signoff` of both levels does not fit 6 hours (the tile alone
-takes about 5 hours), and the tile's Vt stage has not run with the new
-steps. `signoff/pending` lists every open item with its latest figure: the
-top's timing view against its netlist at `row_ready` (10.8 ps apart against
-5 ps), the tile's scan chains of 1,064 flops and reloads during replay. The
-tables below still give earlier runs' figures where r23, r22 or t22v is not
-named.
+r24 is one clean `make signoff` of the current RTL (`1985347`, with the
+front end's three mends), both levels from synthesis to GDS with their ECO
+rounds and Vt stages ([r24](runs/r24_make_signoff.rst)). The tile passes its
+sign-off: SIGNOFF PASS at `rast_tile`, 27 groups, setup +2.75 ps at SS, hold
++6.1 ps in func and +5.4 ps in shift at FF, port register skew 35.9 ps, drop
+0.66%, 18.61 mW, mutant draw 26 of 30 and 16 of 20. The top does not:
+SIGNOFF FAIL at `rast_top`, 26 groups passed, with setup +7.88 ps at SS,
+drop 1.40% and 225.8 mW (estimates on the SRAM's typical model) and mutant
+draw 27 of 30 and 19 of 20, but three groups failed. Shift hold at FF read
+-3.32 ps into a scan input behind the row join's slices of tile 5, port
+register skew 46.7 ps on the same slices against 44.4 ps, and the `rtl`
+check found four multiplier row registers that the new synthesis flattened
+under other names than `[[retimed]]` listed. `[[retimed]]` now names them,
+and `signoff run --only rtl` on r24 passes. The Vt stage's branch trim, which
+had left the slices' branch alone, now judges only the shift paths that its
+move shortens; on a copy of r24's filled top (r24v) it moved the slices 18.7
+ps later at SS, and sign-off's slack and clocks groups on r24v read port
+register skew 32.0 ps and the scan path met, leaving one input path from
+`row_ready` short of hold by 0.23 ps at FF in both modes. The top has not
+been through a whole sign-off since. The project's flat timing
+misses hold by 8.1 ps at FF across the tile port `frag_credit`, and the top's
+timing view misses its read-back check at `row_ready` by 6.2 ps against 5 ps.
+`signoff/pending` lists every open item with its latest figure. The tables
+below still give earlier runs' figures where r24 is not named.
 
 ## RTL freeze
 
@@ -140,29 +136,29 @@ its timing, power and drop are estimates.
 | tile cells at `AET_DEPTH` 16 | corrected plan about 61,000; size check at most 78,000 (1.5 times 52,000) | 61,687, met (60,985 before the prep stage's two added subtractors) | r12 (r07 to r11 before) |
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
 | placed setup at SS, ideal clocks | within about 5% of the period | tile -23.5 ps, top +10.6 ps | r12 |
-| setup slack at SS, tile | met | +0.40 ps (`u_prep.right_delta[3]` to `right_reciprocal3[12]`), met (r21: the ECO round took -47.85 to -7.85 ps, the Vt stage's rescue the rest) | t22v sign-off ([r22 and t22v](runs/r22_top_on_passing_tile.rst)); r21b read the same |
-| setup slack at SS, top | met | +7.85 ps, met at every corner and mode (the ECO round's routes left -83.3 ps in the Vt stage's timing, its rescue +7.8 ps) | r23 sign-off (estimate; r22 the same) |
-| hold slack, tile | met | met in both modes: +12.6 ps in func and +5.1 ps in shift at FF | t22v sign-off |
-| hold slack, top | met | +2.73 ps in func and +0.65 ps in shift at FF, met (r22: -3.39 ps on 9 endpoints into `u_command.cmd_data`, which the Vt stage's hold rescue took) | r23 sign-off (estimate) |
-| flat timing across both levels | met | met in both modes at SS and FF: setup +0.4 ps at SS (the tile's own path), hold +2.7 ps in func and +0.7 ps in shift at FF; across the tile ports +17.4 ps setup at SS and +2.7 ps hold at FF; port budgets from the top's own reference register (r22: -26.7 ps from `row_ready` against the flat mean) | r23, `make check-flat-timing` |
+| setup slack at SS, tile | met | +2.75 ps (`u_right_edge.ramp_group[30]` to a column's `code_q[9]`), met (the ECO round took -44.5 to -11.8 ps, the Vt stage's rescue the rest) | r24 sign-off ([r24](runs/r24_make_signoff.rst)) |
+| setup slack at SS, top | met | +7.88 ps, met at every corner and mode (the ECO round left -3.66 ps, the Vt stage's rescue took it) | r24 sign-off (estimate) |
+| hold slack, tile | met | met in both modes: +6.1 ps in func and +5.4 ps in shift at FF | r24 sign-off |
+| hold slack, top | met | func +0.09 ps at FF, met; shift -3.32 ps at FF into `u_feeder_7.sram_address[4]/SI` from the row join's slices of tile 5, missed (r24v, with the new trim: that path met, -0.23 ps from `row_ready` into `u_row_join.full1_q[3]` in both modes) | r24 sign-off, r24v slack group (estimates) |
+| flat timing across both levels | met | setup +2.8 ps at SS; hold -8.1 ps at FF in both modes across the tile port `frag_credit` (`u_row_join.frag_credit[1]` into `u_tile_7/frag_credit_q`, 39.8 ps with the tile alone), missed (r23: met) | r24, `make check-flat-timing` |
 | slew at the register and gate pins | 0.32 ns | tile: 36 pins over at SS (0.338 ns) after the Vt stage took a 104-load buffer to RVT, missed; the stage now keeps slew 10% under the limit, and its new swap list gives no pin over in the project's own timing session (not yet through sign-off); top 0.342 ns on 11 pins at SS (r11: 2, r09: 74), missed | r18 sign-off and its Vt rerun; top r12 sign-off |
 | scan enable slew at placement | | tile 144.6 ps, top 136.3 ps (302.4 and 208.1 ps before) | r10 |
-| port register skew | 44.4 ps | tile 36.7 ps, met; top 29.0 ps at SS, 30.8 at TT and 32.4 at FF, met (r22: 45.2 ps on the row join's slices of tiles 5 and 6, which the Vt stage's branch trim moved 18.5 ps later at SS) | t22v and r23 sign-off |
-| clock slew at TT | 60 ps | tile 28.4 ps, top 29.2 ps, met (r20 top: 82.3 ps at one pin) | t22v and r23 sign-off |
+| port register skew | 44.4 ps | tile 35.9 ps, met; top 46.7 ps at SS on the row join's slices of tile 5 (64 of 569), missed; r24v, whose Vt stage moved them from 48.9 to 30.2 ps before the mean at SS: 32.0 ps, met | r24 sign-off, r24v clocks group |
+| clock slew at TT | 60 ps | tile 30.6 ps, top 35.7 ps, met | r24 sign-off |
 | scan chains | about 1,000 flops each | top 942 and 943 (core), 525 and 526 (fabric); tile 1,063 and 1,064, over | r09 |
-| scan shift through every chain | every chain | tile 8 of 8, top 74 of 74 (tiles linked, longest 1,070 flops), on the routed netlists | `make check-scan-tile` and `check-scan-top`, r23 |
+| scan shift through every chain | every chain | tile 8 of 8, top 74 of 74 (tiles linked, longest 1,070 flops), on the routed netlists | `make check-scan-tile` and `check-scan-top`, r24 |
 | tile starting utilization | 58% | 57.9% at the floorplan, in the frozen outline | r11, `make check-floorplan-final` |
 | channels between tiles | at most 12 um | 2.19 um | r07 to r09 |
 | reserved M7 | one third, bands of at most about 8 um | 0.333, no signal wire in the bands | r11, `make check-floorplan-final` |
 | global routing overflow | none | none at either level | r12 |
 | detailed routing | no violations | none at either level (top: 9,220 to 0 in 58 min, tile in 82 min) | r12 |
-| DRC and LVS | no class beyond a stock block's | tile both pass (t22v); top both pass (the deck on 344 of its 1,716 windows) | t22v and r23 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off), passed with the Booth digits (r16 sign-off); top with the Booth digits 24 to 26 of 30 depending on the load (two equivalent mutants' proofs at the command's CPU limit), top before them 26 of 30 and 18 of 20 (r09) ; top in r22's sign-off 25 of 30 (83.3%), failed; top in r23's sign-off 27 of 30 and 19 of 20, passed (the bench's `thin` and `malformed` cases catch 3, 20 and 106) | `make mutants`, r16, r22 and r23 sign-off, [tile mutants](runs/tile_mutants.rst) |
+| DRC and LVS | no class beyond a stock block's | both pass at both levels (the top's deck on 344 of its 1,716 windows) | r24 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off), passed with the Booth digits (r16 sign-off); top with the Booth digits 24 to 26 of 30 depending on the load (two equivalent mutants' proofs at the command's CPU limit), top before them 26 of 30 and 18 of 20 (r09) ; top in r22's sign-off 25 of 30 (83.3%), failed; top in r23's sign-off 27 of 30 and 19 of 20, passed (the bench's `thin` and `malformed` cases catch 3, 20 and 106); r24: tile 26 of 30 and 16 of 20, top 27 of 30 and 19 of 20, passed | `make mutants`, r16, r22, r23 and r24 sign-off, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
-| the same after Vt recovery | per level | tile 10.2% and 69.2% of 68,100 cells; top's own 1.8% and 76.6% of 54,203; met | t22v and r23, `make check-vt-mix`, [doc/vt_mix.rst](doc/vt_mix.rst) |
-| leakage after Vt recovery, without losing slack | | tile -15.3% at SS (1,047.7 to 887.6 uW), setup -7.85 to +0.40 ps (the rescue), shift hold 3.03 ps kept; top's own -20.6% (627.3 to 498.3 uW, estimate), setup -83.3 to +7.8 ps, hold at FF -3.9 to +2.2 ps in func (the hold rescue); `make check-vt-stage` passes at both levels | t22v and r23, [doc/vt_mix.rst](doc/vt_mix.rst) |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.66%; top 1.47% (estimate), met | t22v and r23 sign-off |
+| the same after Vt recovery | per level | tile 10.4% and 69.3% of 68,085 cells; top's own 1.9% and 76.0% of 51,586; met | r24, `make check-vt-mix`, [doc/vt_mix.rst](doc/vt_mix.rst) |
+| leakage after Vt recovery, without losing slack | | tile -15.5% at SS (1,055.7 to 892.2 uW), setup -11.81 to +2.75 ps (the rescue), shift hold 1.89 ps kept; top's own -18.1% (601.7 to 492.6 uW, estimate), setup -3.66 to +7.88 ps, hold at FF -0.06 to +2.16 ps in func (the hold rescue); `make check-vt-stage` passes at both levels | r24, [doc/vt_mix.rst](doc/vt_mix.rst) |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.66%; top 1.40% (estimate), met | r24 sign-off |
 
 ## Using it
 
@@ -199,24 +195,25 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 ## Open items
 
 Misses that stand are listed in `signoff/pending`, each with its figure and
-run: the top's timing view against its netlist (`row_ready` 10.8 ps apart
-against 5 ps, r23), the tile's scan chains of 1,064 flops, and reloads during
-replay. The top's `rtl` check passes with the multiplier's three flattened row
-registers (`rows_1_q[0][13]`, `[14]` and `[16]`, which synthesis names
-`rows_1_q[141]`, `[142]` and `[144]`) listed under `[[retimed]]`, as the
-command's own note advises: the 6 registers that they feed rest on its random
-cycles rather than a proof. A SAT proof had shown the first two's next states
-equal to the RTL's ([multiplier rows](runs/multiplier_pairing.rst)), and
-`make check-multiplier` still compares every register bit of the multiplier's
-data path in the final netlist with the RTL each cycle (r23: 200,000 cycles,
+run: the top's hold, port register skew and flat timing (r24), the top's
+timing view against its netlist (`row_ready` 6.2 ps apart against 5 ps,
+r24), the tile's scan chains of 1,064 flops, and reloads during replay. The
+top's `rtl` check passes with the multiplier's four flattened row registers
+(`rows_1_q[0][11]` to `[0][14]`, which r24's synthesis names `rows_1_q[139]`
+to `[142]`) listed under `[[retimed]]`, as the command's own note advises:
+the 8 registers that they feed rest on its random cycles rather than a proof.
+Synthesis picks these bits anew when the front end changes, so the list
+follows the netlist. A SAT proof had shown two of them equal to the RTL's
+next states on r09's netlist ([multiplier rows](runs/multiplier_pairing.rst)),
+and `make check-multiplier` compares every register bit of the multiplier's
+data path in the final netlist with the RTL each cycle (r24: 200,000 cycles,
 77,198,842 register bits, no difference).
 
-The top's shift hold at FF is met by 0.65 ps only, into a scan input of the
-command stage's data registers (`u_command.cmd_data[117]`): the Vt stage's
-hold rescue times the functional mode, where scan inputs are not checked
-([r23](runs/r23_vt_trim_hold_rescue.rst)). The ECO round's shift session
-still repairs hold timed in shift mode only, so it can slow functional paths,
-which the Vt stage's setup rescue took back in r22.
+The Vt stage's hold rescue times the functional mode only, where scan inputs
+are not checked, and its own timing, with three corners loaded, read the top's
+port path from `row_ready` 2.4 ps above sign-off in r24v. The ECO round's
+shift session repairs hold timed in shift mode only, so it can slow
+functional paths, which the Vt stage's setup rescue takes back.
 
 r12 ([record](runs/r12_routed_both_levels.rst)) moved the prep stage's
 partial select behind its subtraction and built the useful-skew step, the
