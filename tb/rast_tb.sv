@@ -447,27 +447,32 @@ module rast_tb;
 
   int flag_pointer = 0;
 
-  task automatic check_flags(input string label);
-    logic [19:0] expected;
+  task automatic next_flags(input string label, output logic found, output logic [19:0] expected);
+    found = 1'b0;
+    expected = '0;
     if (flag_pointer >= FLAG_LINES || flag_mem[flag_pointer][19]) begin
       error({label, ": flags file has no check left"});
       return;
     end
+    found = 1'b1;
     expected = flag_mem[flag_pointer];
     flag_pointer++;
-    check_flag_value(expected[17:0], label);
+  endtask
+
+  task automatic check_flags(input string label);
+    logic        found;
+    logic [19:0] expected;
+    next_flags(label, found, expected);
+    if (found)
+      check_flag_value(expected[17:0], label);
   endtask
 
   // Compares at once, for flags that must hold at a given point.
   task automatic check_flags_now(input string label);
+    logic        found;
     logic [19:0] expected;
-    if (flag_pointer >= FLAG_LINES || flag_mem[flag_pointer][19]) begin
-      error({label, ": flags file has no check left"});
-      return;
-    end
-    expected = flag_mem[flag_pointer];
-    flag_pointer++;
-    if (flags != expected[17:0])
+    next_flags(label, found, expected);
+    if (found && flags != expected[17:0])
       error($sformatf("%s: flags packet_error %0b warp_overflow %0b bin_overflow %h aet_overflow %h, expected %0b %0b %h %h",
                       label, flags[17], flags[16], flags[15:8], flags[7:0],
                       expected[17], expected[16], expected[15:8], expected[7:0]));
