@@ -6,6 +6,20 @@ create_clock -name fab_clk -period $fabric_period [get_ports fab_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# TILE BOUNDARY
+# A tile's timing view holds each setup and hold check at nominal delay, since
+# write_timing_model takes no derate, so the 5% on either side of the tile's
+# clock latency and input paths is missing from its checks. Flat timing of
+# r24, with the tiles' netlists, read the hold of a tile input 14 ps worse at
+# FF and its setup 29 ps worse at SS than the views did. Where the tiles are
+# views, their clock pins carry that as uncertainty; flat timing derates the
+# tiles' own cells instead.
+set tile_clock_pins [get_pins -quiet u_tile_*/clk -filter "is_hierarchical == 0"]
+if {[llength $tile_clock_pins] > 0} {
+  set_clock_uncertainty -setup [expr {27 + 29}] $tile_clock_pins
+  set_clock_uncertainty -hold [expr {8 + 14}] $tile_clock_pins
+}
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

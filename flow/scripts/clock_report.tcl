@@ -8,7 +8,10 @@ set ::clock_tree_built 1
 source $::env(RAST_SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+  # Each corner reads the extraction under its own name.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+  }
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

@@ -457,6 +457,68 @@ puts "vt rescue: [dict size $rescued] cells rescued, worst setup at SS [format %
 # where its shift setup before the stage was under the shift reserve.
 set hold_target $::env(RAST_VT_HOLD_RESCUE_TARGET)
 set hold_rescued {}
+
+# Sign-off times each corner in a session of its own, so its input budgets at
+# FF count from the register nearest the mean arrival at FF alone, while this
+# session's SDC took the register nearest the mean at every corner at once
+# (at_mean_arrival). A path from an input port is judged here as sign-off
+# judges it: its hold slack at FF moves by sign-off's register's early arrival
+# at FF less that of this session's. On a copy of r24's top the two differed
+# by 1.0 ps, and the path from row_ready into the row join missed hold by
+# 0.23 ps at sign-off.
+proc input_hold_offsets {} {
+  set offsets {}
+  foreach key [array names ::clock_arrival::chosen] {
+    if {![regexp {^([^,]+),} $key -> clock]} {
+      error "vt hold rescue: unparsed reference $key"
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means fast]} {
+      error "vt hold rescue: no mean arrival of $clock at the fast corner (corners [dict keys $means])"
+    }
+    set mean [dict get $means fast]
+    set ranked {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $rising $name fast]} {
+        lappend ranked [list [expr {abs([dict get $rising $name fast] - $mean)}] [sta::get_full_name $pin] $pin]
+      }
+    }
+    if {![llength $ranked]} {
+      error "vt hold rescue: no register of $clock at the fast corner"
+    }
+    set signoff_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    set times {}
+    foreach pin [list $::clock_arrival::chosen($key) $signoff_pin] {
+      set early [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]
+      if {![dict exists $early [list $name fast rise]]} {
+        error "vt hold rescue: no early arrival at [sta::get_full_name $pin] at the fast corner"
+      }
+      lappend times [dict get $early [list $name fast rise]]
+    }
+    set offset [sta::time_sta_ui [expr {[lindex $times 1] - [lindex $times 0]}]]
+    dict set offsets $name $offset
+    puts [format "vt hold rescue: inputs on %s count from %s here and from %s at sign-off's FF, %+.2f ps" \
+      $name [sta::get_full_name $::clock_arrival::chosen($key)] [sta::get_full_name $signoff_pin] $offset]
+  }
+  if {![dict size $offsets]} {
+    error "vt hold rescue: the SDC named no reference register"
+  }
+  return $offsets
+}
+# The hold slack at FF as sign-off reads it, in ps
+proc signoff_hold_slack {path_end offsets} {
+  set slack [sta::time_sta_ui [$path_end slack]]
+  set start [lindex [[$path_end path] pins] 0]
+  if {[$start is_top_level_port]} {
+    set clock [get_name [$path_end target_clk]]
+    if {![dict exists $offsets $clock]} {
+      error "vt hold rescue: no reference offset for $clock at [get_full_name $start]"
+    }
+    set slack [expr {$slack + [dict get $offsets $clock]}]
+  }
+  return $slack
+}
 proc higher_twin {master_name} {
   foreach {from to} {SL L L R} {
     if {[regexp "_ASAP7_75t_${from}\$" $master_name]} {
@@ -465,13 +527,23 @@ proc higher_twin {master_name} {
   }
   return ""
 }
+set input_offsets [input_hold_offsets]
+set search_max [expr {$hold_target - min(0.0, [tcl::mathfunc::min {*}[dict values $input_offsets]])}]
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack]
+  set ends {}
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $search_max -sort_by_slack] {
+    set slack [signoff_hold_slack $path_end $input_offsets]
+    if {$slack < $hold_target} {
+      lappend ends $path_end
+      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+    }
+  }
   if {![llength $ends]} {
     break
   }
-  set worst [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+  set worst [format %.2f $worst]
   set swapped {}
   foreach path_end $ends {
     set capture [[$path_end pin] instance]
@@ -519,8 +591,18 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
-set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
-puts "vt hold rescue: [dict size $hold_rescued] cells, worst hold at FF [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]] ps"
+set worst ""
+foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $search_max -sort_by_slack] {
+  set slack [signoff_hold_slack $path_end $input_offsets]
+  set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+}
+if {$worst eq ""} {
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
+  set worst [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+puts "vt hold rescue: [dict size $hold_rescued] cells, worst hold at FF [format %.2f $worst] ps, inputs counted\
+  from sign-off's register"
 set candidates [lmap inst $candidates {if {[dict exists $rescued [$inst getName]] || [dict exists $hold_rescued [$inst getName]]} continue; set inst}]
 puts "vt recovery: [llength $candidates] candidates after the rescue"
 

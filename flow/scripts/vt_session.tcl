@@ -12,7 +12,12 @@ if {![file exists $spef]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
 }
-read_spef $spef
+# Each corner reads the extraction under its own name: read once, it served
+# the slow corner alone, and r24's Vt stage read the port registers' clock at
+# FF 28 ps earlier than sign-off, which times one corner a session.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 
 # CONSTRAINTS
 # The mode's constraints as sign-off reads them, with the tree built
