@@ -312,6 +312,14 @@ see.
   stage two or three, so the chosen pin and the port paths' slack move. On
   r09's tile the hold slack at FF on ``cfg_offset`` reads -0.2 ps in sign-off,
   -2.4 ps with SS and FF loaded and -3.5 ps with all three: up to 3.3 ps.
+  The hold rescue therefore counts each path from an input from the register
+  that sign-off chooses at FF alone (1.0 ps apart on a copy of r24's top).
+- Each corner reads the extraction under its own name. Read once, it served
+  the slow corner alone: on a copy of r24's top the stage put the row join's
+  port registers' clock 28 ps earlier at FF than sign-off did, and read the
+  hold of the path from ``row_ready`` 13.8 ps where sign-off read -0.23 ps.
+  With the extraction read at each corner the stage read -1.22 ps, the
+  register choice above.
 - A swap reaches paths that do not pass through the swapped cell in two ways,
   and the rule checks both. Its weaker output gives a slower slew at the cells
   that it drives, and the timer carries the worst slew at a pin into every
