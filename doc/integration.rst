@@ -120,9 +120,13 @@ both, shift    10 ns      scan shift mode
 
 The timing views give the insertion as clock tree path arcs on the clock
 pins, which a timer uses when the clock is propagated. They were written with
-a source latency of zero and no driving cell on the clock ports, so the chip
-adds only its own latency up to each clock pin. Setup uncertainty is 27 ps and hold
-uncertainty 8 ps in both modes.
+a source latency of zero and no driving cell on any port, so the chip adds
+only its own latency up to each clock pin and its own drivers' delay at the
+inputs. The arcs are scalar: each input is characterized at a 16 ps
+transition, the edge of the constraints' driving buffer at SS. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps in both modes. Inside the top, the tiles' clock pins carry
+29 ps more for setup and 14 ps more for hold, the OCV derate that the tiles'
+own timing views leave out of their input checks (flat timing of r24).
 
 ``rst_n`` and ``fab_rst_n`` are active low. Each asserts asynchronously and is
 released through a two-flop synchronizer in its own domain, so the chip may

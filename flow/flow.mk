@@ -279,6 +279,10 @@ $(eval $(call flow_vt,rast_top,$(TOP_RESULTS),$(TOP_REPORTS),$(ORFS_TOP)))
 VIEWS_DIR ?= $(abspath $(FLOW_DIR)/../build/views)
 VIEWS_CORES ?= 2
 VIEW_CORNERS = slow typical fast
+# The views' arcs are scalar, so each is written at one input transition: the
+# 16 ps that the SDC's driving buffer gives the top's inputs at SS (r24: 14
+# to 22 ps). The views themselves take no driving cell (views.tcl).
+VIEW_INPUT_SLEW = 16
 
 define flow_views
 .PHONY: flow-$(1)-views
@@ -289,7 +293,7 @@ flow-$(1)-views:
 	$(foreach corner,$(VIEW_CORNERS),cp $(2)/6_final.spef $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef && ) true
 	$(foreach corner,$(VIEW_CORNERS),$(3) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) RAST_VIEWS_DIR=$(VIEWS_DIR)/$(1) RAST_VIEW_STEP=timing RAST_VIEW_CORNER=$(corner) \
-	  RAST_VIEW_SDC=$(FLOW_DIR)/constraints/$(1)_func.sdc && ) true
+	  RAST_VIEW_SDC=$(FLOW_DIR)/constraints/$(1)_func.sdc RAST_VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) && ) true
 	$(foreach mode,func shift,$(3) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(mode) RAST_VIEWS_DIR=$(VIEWS_DIR)/$(1) RAST_VIEW_STEP=constraints RAST_VIEW_CORNER=slow \
 	  RAST_VIEW_MODE=$(mode) RAST_VIEW_SDC=$(FLOW_DIR)/constraints/$(1)_$(mode).sdc && ) true

@@ -13,11 +13,24 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 
 # TIMING VIEW
-# The clock ports get no driving cell, because write_timing_model would add
-# its delay to every arc. The source latency is left to the chip.
+# No port gets a driving cell, because write_timing_model adds its delay to
+# every arc of the port, and the level that reads the view times its own
+# driver as well: r24's top view, with the SDC's buffer at each input, read
+# `row_ready` 6.2 ps later than the netlist under the same driver. The SDC's
+# set_driving_cell is passed over while the view's session reads it, and the
+# data inputs take RAST_VIEW_INPUT_SLEW (ps) instead; with 16 ps the top's
+# view of r24 read its five sampled ports within 1.3 ps of the netlist. The
+# source latency is left to the chip.
 if {$::env(RAST_VIEW_STEP) eq "timing"} {
   set ::env(RAST_TIMING_VIEW) 1
+  rename set_driving_cell rast_sdc_driving_cell
+  proc set_driving_cell {args} {}
   source $::env(RAST_VIEW_SDC)
+  rename set_driving_cell {}
+  rename rast_sdc_driving_cell set_driving_cell
+  if {[info exists ::env(RAST_VIEW_INPUT_SLEW)]} {
+    set_input_transition $::env(RAST_VIEW_INPUT_SLEW) [all_inputs -no_clocks]
+  }
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
   exit
