@@ -603,6 +603,56 @@ if {$worst eq ""} {
 }
 puts "vt hold rescue: [dict size $hold_rescued] cells, worst hold at FF [format %.2f $worst] ps, inputs counted\
   from sign-off's register"
+
+# SHIFT HOLD RESCUE
+# This session times the functional mode, in which the scan inputs are not
+# checked. A register whose shift-mode hold at FF on the paths that it
+# launches was under the hold rescue target before the stage
+# (vt_before_shift_slack.txt) takes the next higher threshold, which slows
+# its clock to output, and returns to its master where its pins then miss the
+# setup margin at SS or the slew bound at its loads. On r25's top the last
+# shift miss, -0.95 ps at FF from u_feeder_4.new_row_q[8] into
+# u_feeder_4.feed_data[118]/SI, ran through two RVT hold buffers, which have
+# no higher threshold, behind the LVT register.
+set shift_short 0
+set shift_swapped 0
+set shift_returned 0
+dict for {name values} $shift {
+  if {[lindex $values 3] >= $hold_target} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "vt shift hold rescue: no instance $name"
+  }
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  incr shift_short
+  if {[dict exists $hold_rescued $name] || [dict exists $barred $name] || [dict exists $rescued $name]
+      || [$inst isDoNotTouch]} {
+    continue
+  }
+  set target [higher_twin [$master getName]]
+  if {$target eq "" || [$db findMaster $target] eq "NULL"} {
+    continue
+  }
+  if {![info exists original($name)]} {
+    set original($name) [$master getName]
+  }
+  $inst swapMaster [$db findMaster $target]
+  if {![rescue_keeps $inst slack_max $setup_margin]} {
+    $inst swapMaster $master
+    dict set barred $name 1
+    incr shift_returned
+  } else {
+    dict set hold_rescued $name $inst
+    incr shift_swapped
+  }
+}
+puts "vt shift hold rescue: $shift_short registers launch shift paths under $hold_target ps at FF,\
+  $shift_swapped to a higher threshold, $shift_returned returned"
 set candidates [lmap inst $candidates {if {[dict exists $rescued [$inst getName]] || [dict exists $hold_rescued [$inst getName]]} continue; set inst}]
 puts "vt recovery: [llength $candidates] candidates after the rescue"
 
