@@ -404,3 +404,36 @@ a run reaches those stages. Records of the runs follow the table.
      - 0 (deck on 344 windows); LVS passes
      - top's own 51,586 (SLVT 1.9%, RVT 76.0%)
      - dies as r07 (frozen)
+   * - `r25 <r25_make_signoff.rst>`__
+     - tile
+     - Vt stage on its extraction at each corner (``70bbeeb``)
+     - ``make signoff`` on a copy of r24's build, restarted at the Vt stage: SIGNOFF PASS, 27 groups
+     - tile +2.75 (sign-off; -11.81 before the Vt stage)
+     - 0
+     - met: +6.1 ps func, +5.4 ps shift at FF (sign-off)
+     - none
+     - 0; LVS passes
+     - tile 68,085 (SLVT 10.4%, RVT 69.3%)
+     - dies as r07 (frozen)
+   * - `r25 <r25_make_signoff.rst>`__
+     - top
+     - the tiles' clock pins carry the views' missing OCV (``70bbeeb``)
+     - the same ``make signoff``, the top from synthesis on r25's tile: SIGNOFF FAIL (one shift hold path; the clocks row of the pending list)
+     - top +7.37 (sign-off; -15.85 before the Vt stage)
+     - 0
+     - func +2.02 ps, shift -0.95 ps at FF, 1 endpoint (sign-off)
+     - none
+     - 0; LVS passes
+     - top's own 52,952
+     - dies as r07 (frozen)
+   * - `r25v <r25_make_signoff.rst>`__
+     - top
+     - shift hold rescue in the Vt stage (``a526eb4``)
+     - r25's filled top through the Vt stage, final report and GDS, and sign-off on r25's tile
+     - top +7.37, met at every corner (sign-off)
+     - 0
+     - +2.02 ps at FF in both modes (sign-off)
+     - none
+     - 0; LVS passes
+     - top's own 52,952 (SLVT 1.8%, RVT 76.3%)
+     - dies as r07 (frozen)

@@ -13,32 +13,29 @@ transfer.
 ![rast_top after routing: two columns of four tiles, shown as their abstracts, with the SRAMs, the front end and the row join routed in the spine](doc/images/rast_top_routed.png)
 
 The picture is the flow's own final routing image (OpenROAD-flow-scripts'
-final report) of run r24, copied as it was written.
+final report) of run r25v, copied as it was written.
 
-r24 is one clean `make signoff` of the current RTL (`1985347`, with the
-front end's three mends), both levels from synthesis to GDS with their ECO
-rounds and Vt stages ([r24](runs/r24_make_signoff.rst)). The tile passes its
-sign-off: SIGNOFF PASS at `rast_tile`, 27 groups, setup +2.75 ps at SS, hold
-+6.1 ps in func and +5.4 ps in shift at FF, port register skew 35.9 ps, drop
-0.66%, 18.61 mW, mutant draw 26 of 30 and 16 of 20. The top does not:
-SIGNOFF FAIL at `rast_top`, 26 groups passed, with setup +7.88 ps at SS,
-drop 1.40% and 225.8 mW (estimates on the SRAM's typical model) and mutant
-draw 27 of 30 and 19 of 20, but three groups failed. Shift hold at FF read
--3.32 ps into a scan input behind the row join's slices of tile 5, port
-register skew 46.7 ps on the same slices against 44.4 ps, and the `rtl`
-check found four multiplier row registers that the new synthesis flattened
-under other names than `[[retimed]]` listed. `[[retimed]]` now names them,
-and `signoff run --only rtl` on r24 passes. The Vt stage's branch trim, which
-had left the slices' branch alone, now judges only the shift paths that its
-move shortens; on a copy of r24's filled top (r24v) it moved the slices 18.7
-ps later at SS, and sign-off's slack and clocks groups on r24v read port
-register skew 32.0 ps and the scan path met, leaving one input path from
-`row_ready` short of hold by 0.23 ps at FF in both modes. The top has not
-been through a whole sign-off since. The project's flat timing
-misses hold by 8.1 ps at FF across the tile port `frag_credit`, and the top's
-timing view misses its read-back check at `row_ready` by 6.2 ps against 5 ps.
-`signoff/pending` lists every open item with its latest figure. The tables
-below still give earlier runs' figures where r24 is not named.
+Both levels pass their sign-off on the current RTL (`1985347`), with the top
+built on the tile's views ([r25](runs/r25_make_signoff.rst)). r25 is `make
+signoff` on a copy of r24's build, restarted by the build's own dependencies
+where inputs changed: the tile at its Vt stage, the top from synthesis. The
+tile: SIGNOFF PASS at `rast_tile`, 27 groups, setup +2.75 ps at SS, hold
++6.1 ps in func and +5.4 ps in shift at FF, port register skew 30.1 ps, drop
+0.66%, 18.61 mW, mutant draw 26 of 30 and 16 of 20. r25's top failed on one
+shift hold path (-0.95 ps into a scan input), which the Vt stage's functional
+session could not see; the stage now rescues shift hold as well, and r25v,
+the stage, final report and GDS redone on a copy of r25's filled top, passes:
+SIGNOFF PASS at `rast_top`, 29 groups, setup +7.37 ps at SS, hold +2.02 ps
+at FF in both modes, port register skew 40.9 ps, drop 1.70%, 226.3 mW, mutant
+draw 27 of 30 and 19 of 20 (estimates on the tile's views and the SRAM's
+typical model). Three faults in the closure flow were found on r24 and
+mended for r25: the Vt stage read its extraction for the slow corner only
+(28 ps of clock at FF), the tiles' timing views omit the OCV inside a tile
+from their input checks (the top's constraints now carry it at the tiles'
+clock pins), and the hand-off views counted the constraints' driving buffer
+into every input arc. `signoff/pending` lists every open item with its
+latest figure. The tables below still give earlier runs' figures where r25
+is not named.
 
 ## RTL freeze
 
@@ -136,15 +133,15 @@ its timing, power and drop are estimates.
 | tile cells at `AET_DEPTH` 16 | corrected plan about 61,000; size check at most 78,000 (1.5 times 52,000) | 61,687, met (60,985 before the prep stage's two added subtractors) | r12 (r07 to r11 before) |
 | top's own cells | corrected plan about 41,000; size check at most 51,000 (1.5 times 34,000) | 41,031, met | r09 (40,443 in r07, before the feeder registers) |
 | placed setup at SS, ideal clocks | within about 5% of the period | tile -23.5 ps, top +10.6 ps | r12 |
-| setup slack at SS, tile | met | +2.75 ps (`u_right_edge.ramp_group[30]` to a column's `code_q[9]`), met (the ECO round took -44.5 to -11.8 ps, the Vt stage's rescue the rest) | r24 sign-off ([r24](runs/r24_make_signoff.rst)) |
-| setup slack at SS, top | met | +7.88 ps, met at every corner and mode (the ECO round left -3.66 ps, the Vt stage's rescue took it) | r24 sign-off (estimate) |
-| hold slack, tile | met | met in both modes: +6.1 ps in func and +5.4 ps in shift at FF | r24 sign-off |
-| hold slack, top | met | func +0.09 ps at FF, met; shift -3.32 ps at FF into `u_feeder_7.sram_address[4]/SI` from the row join's slices of tile 5, missed (r24v, with the new trim: that path met, -0.23 ps from `row_ready` into `u_row_join.full1_q[3]` in both modes) | r24 sign-off, r24v slack group (estimates) |
-| flat timing across both levels | met | setup +2.8 ps at SS; hold -8.1 ps at FF in both modes across the tile port `frag_credit` (`u_row_join.frag_credit[1]` into `u_tile_7/frag_credit_q`, 39.8 ps with the tile alone), missed (r23: met) | r24, `make check-flat-timing` |
+| setup slack at SS, tile | met | +2.75 ps (`u_right_edge.ramp_group[30]` to a column's `code_q[9]`), met (the ECO round took -44.5 to -11.8 ps, the Vt stage's rescue the rest) | r25 sign-off ([r25](runs/r25_make_signoff.rst)) |
+| setup slack at SS, top | met | +7.37 ps, met at every corner and mode (the ECO rounds left -15.85 ps, the Vt stage's rescue took it) | r25v sign-off (estimate) |
+| hold slack, tile | met | met in both modes: +6.1 ps in func and +5.4 ps in shift at FF | r25 sign-off |
+| hold slack, top | met | +2.02 ps at FF in both modes, met (r25 before the shift hold rescue: -0.95 ps in shift into `u_feeder_4.feed_data[118]/SI`) | r25v sign-off (estimate) |
+| flat timing across both levels | met | setup +2.8 ps at SS, hold +2.0 ps at FF in both modes, met (r24: hold -8.1 ps across the tile port `frag_credit`, before the tiles' clock pins carried the OCV that their views omit) | r25v, `make check-flat-timing` |
 | slew at the register and gate pins | 0.32 ns | tile: 36 pins over at SS (0.338 ns) after the Vt stage took a 104-load buffer to RVT, missed; the stage now keeps slew 10% under the limit, and its new swap list gives no pin over in the project's own timing session (not yet through sign-off); top 0.342 ns on 11 pins at SS (r11: 2, r09: 74), missed | r18 sign-off and its Vt rerun; top r12 sign-off |
 | scan enable slew at placement | | tile 144.6 ps, top 136.3 ps (302.4 and 208.1 ps before) | r10 |
-| port register skew | 44.4 ps | tile 35.9 ps, met; top 46.7 ps at SS on the row join's slices of tile 5 (64 of 569), missed; r24v, whose Vt stage moved them from 48.9 to 30.2 ps before the mean at SS: 32.0 ps, met | r24 sign-off, r24v clocks group |
-| clock slew at TT | 60 ps | tile 30.6 ps, top 35.7 ps, met | r24 sign-off |
+| port register skew | 44.4 ps | tile 30.1 ps, top 40.9 ps at SS, met | r25 and r25v sign-off |
+| clock slew at TT | 60 ps | tile 30.6 ps, top 36.4 ps, met | r25 and r25v sign-off |
 | scan chains | about 1,000 flops each | top 942 and 943 (core), 525 and 526 (fabric); tile 1,063 and 1,064, over | r09 |
 | scan shift through every chain | every chain | tile 8 of 8, top 74 of 74 (tiles linked, longest 1,070 flops), on the routed netlists | `make check-scan-tile` and `check-scan-top`, r24 |
 | tile starting utilization | 58% | 57.9% at the floorplan, in the frozen outline | r11, `make check-floorplan-final` |
@@ -152,13 +149,13 @@ its timing, power and drop are estimates.
 | reserved M7 | one third, bands of at most about 8 um | 0.333, no signal wire in the bands | r11, `make check-floorplan-final` |
 | global routing overflow | none | none at either level | r12 |
 | detailed routing | no violations | none at either level (top: 9,220 to 0 in 58 min, tile in 82 min) | r12 |
-| DRC and LVS | no class beyond a stock block's | both pass at both levels (the top's deck on 344 of its 1,716 windows) | r24 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off), passed with the Booth digits (r16 sign-off); top with the Booth digits 24 to 26 of 30 depending on the load (two equivalent mutants' proofs at the command's CPU limit), top before them 26 of 30 and 18 of 20 (r09) ; top in r22's sign-off 25 of 30 (83.3%), failed; top in r23's sign-off 27 of 30 and 19 of 20, passed (the bench's `thin` and `malformed` cases catch 3, 20 and 106); r24: tile 26 of 30 and 16 of 20, top 27 of 30 and 19 of 20, passed | `make mutants`, r16, r22, r23 and r24 sign-off, [tile mutants](runs/tile_mutants.rst) |
+| DRC and LVS | no class beyond a stock block's | both pass at both levels | r25 and r25v sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 26 of 30 and 15 of 20 (r12 sign-off), passed with the Booth digits (r16 sign-off); top with the Booth digits 24 to 26 of 30 depending on the load (two equivalent mutants' proofs at the command's CPU limit), top before them 26 of 30 and 18 of 20 (r09) ; top in r22's sign-off 25 of 30 (83.3%), failed; top in r23's sign-off 27 of 30 and 19 of 20, passed (the bench's `thin` and `malformed` cases catch 3, 20 and 106); r24: tile 26 of 30 and 16 of 20, top 27 of 30 and 19 of 20, passed; r25: tile 26 of 30 and 16 of 20, r25v: top 27 of 30 and 19 of 20, passed | `make mutants`, r16, r22, r23, r24, r25 and r25v sign-off, [tile mutants](runs/tile_mutants.rst) |
 | clock skew at the registers (P1 to P99, SS) | | tile 76.9 ps (r08's tree); top 102.8 ps at the tree stage | r09, clock report |
 | SLVT at most 25%, RVT at least 30% of cells | per level | tile 16.1% and 59.2% of 71,675 cells, top's own 4.6% and 66.8% of 51,492 (by area 13.2% and 44.4%, 3.7% and 42.8%); met | r11, `make check-vt-mix` |
-| the same after Vt recovery | per level | tile 10.4% and 69.3% of 68,085 cells; top's own 1.9% and 76.0% of 51,586; met | r24, `make check-vt-mix`, [doc/vt_mix.rst](doc/vt_mix.rst) |
-| leakage after Vt recovery, without losing slack | | tile -15.5% at SS (1,055.7 to 892.2 uW), setup -11.81 to +2.75 ps (the rescue), shift hold 1.89 ps kept; top's own -18.1% (601.7 to 492.6 uW, estimate), setup -3.66 to +7.88 ps, hold at FF -0.06 to +2.16 ps in func (the hold rescue); `make check-vt-stage` passes at both levels | r24, [doc/vt_mix.rst](doc/vt_mix.rst) |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.66%; top 1.40% (estimate), met | r24 sign-off |
+| the same after Vt recovery | per level | tile 10.4% and 69.3% of 68,085 cells (`make check-vt-mix`, r25); top's own 1.8% and 76.3% of 52,952 (the Vt stage's report, r25v); met | r25 and r25v, [doc/vt_mix.rst](doc/vt_mix.rst) |
+| leakage after Vt recovery, without losing slack | | tile -15.5% at SS (1,055.7 to 892.0 uW), setup -11.8 to +2.8 ps (the rescue), hold at FF 6.3 to 6.1 ps; top's own -19.1% (608.0 to 491.9 uW, estimate), setup -15.8 to +7.4 ps, hold at FF -4.3 to +2.0 ps in both modes (the hold rescues); the stage's check passes at both levels | r25 and r25v, [doc/vt_mix.rst](doc/vt_mix.rst) |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.66%; top 1.70% (estimate), met | r25 and r25v sign-off |
 
 ## Using it
 
@@ -195,9 +192,13 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 ## Open items
 
 Misses that stand are listed in `signoff/pending`, each with its figure and
-run: the top's hold, port register skew and flat timing (r24), the top's
-timing view against its netlist (`row_ready` 6.2 ps apart against 5 ps,
-r24), the tile's scan chains of 1,064 flops, and reloads during replay. The
+run: the tile's scan chains of 1,064 flops, and reloads during replay. The
+top's hold, port register skew, flat timing and view read-back, open after
+r24, are met in r25 and r25v. The tile's hand-off views (`make views`) are
+not the views that the top's flow and sign-off read (the flow's abstract
+step): on r24 the hand-off fast view put every clock-to-output arc 14.7 to
+19.4 ps later, and flat timing agrees with the flow's view within 4.4 ps on
+the one output path compared; that difference is open. The
 top's `rtl` check passes with the multiplier's four flattened row registers
 (`rows_1_q[0][11]` to `[0][14]`, which r24's synthesis names `rows_1_q[139]`
 to `[142]`) listed under `[[retimed]]`, as the command's own note advises:
@@ -209,9 +210,12 @@ and `make check-multiplier` compares every register bit of the multiplier's
 data path in the final netlist with the RTL each cycle (r24: 200,000 cycles,
 77,198,842 register bits, no difference).
 
-The Vt stage's hold rescue times the functional mode only, where scan inputs
-are not checked, and its own timing, with three corners loaded, read the top's
-port path from `row_ready` 2.4 ps above sign-off in r24v. The ECO round's
+The Vt stage's hold rescue times the functional mode; a register that
+launches shift paths under the target before the stage takes a higher
+threshold too, judged on the shift report from before the stage, so shift
+misses through a cell that the functional session moves are seen only by the
+stage's check afterwards. With the extraction read at each corner, the
+stage's timing equalled sign-off's on r25's top to the hundredth of a ps. The ECO round's
 shift session repairs hold timed in shift mode only, so it can slow
 functional paths, which the Vt stage's setup rescue takes back.
 
