@@ -12,11 +12,12 @@ CI_TILE = $(FLOW_WORK)/ci/results/asap7/rast_tile/base
 CI_TOP_WORK = $(FLOW_WORK)/ci-top
 CI_TOP = $(CI_TOP_WORK)/results/asap7/rast_top/base
 
-.PHONY: all test model cases lock bench mutants early-tile early-top tile top signoff checks views vt-doc clean
+.PHONY: all test model cases lock bench benches mutants early-tile early-top tile top signoff checks views vt-doc clean
 
 # CHECKS RUN BY CI
-# The top's bench and coverage, the tile's bench and the two early checks,
-# side by side (6, 6 and 2 cores, then 2 for the top's early synthesis).
+# The top's bench and coverage, the tile's bench, the same runs from a random
+# start and the two early checks, side by side (6, 6 and 2 cores, then 2 for
+# the top's early synthesis).
 # They share no files. The mutant draws are not part of the test command:
 # with the tile edge's Booth digits, two of the top's drawn mutants (15 and
 # 18) are equivalent but their proofs take about as long as the sign-off
@@ -26,7 +27,15 @@ CI_TOP = $(CI_TOP_WORK)/results/asap7/rast_top/base
 BENCH_CORES ?= 6
 MUTANT_CORES ?= 2
 test: model lock
-	$(MAKE) --no-print-directory -k -j 3 bench early-tile early-top
+	$(MAKE) --no-print-directory -k -j 3 benches early-tile early-top
+
+# The sign-off bench, then the same runs from a random start on its cores;
+# the second runs even when the first fails.
+benches:
+	status=0; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory check-random-start SIM_THREADS=$(BENCH_CORES) || status=1; \
+	exit $$status
 
 model:
 	$(PYTHON) model/rast_model.py --selftest
@@ -101,7 +110,7 @@ signoff-views: flow-top-final
 	$(MAKE) --no-print-directory views; status=$$?; \
 	  echo "stage views end $$(date '+%F %T')"; exit $$status
 
-checks: check-scan-tile check-scan-top check-scan-enable check-table-gate check-xstate check-latency check-multiplier check-flat-timing check-vt-mix check-vt-stage check-floorplan-final
+checks: check-scan-tile check-scan-top check-scan-enable check-table-gate check-xstate check-random-start check-latency check-multiplier check-flat-timing check-vt-mix check-vt-stage check-floorplan-final
 
 # VT MIX NOTES
 # Written from the Vt recovery stage's reports of both levels. VT_RUN names

@@ -29,7 +29,7 @@ SIM_VERILATOR = timeout $(SIM_BUILD_TIMEOUT) verilator --binary --timing -j $(SI
 SIM_MODELS = $(SIM_BUILD)/cells/asap7_cells.v
 SIM_SEEDS = 1 2
 
-.PHONY: check-scan-tile check-scan-top check-xstate check-latency check-multiplier
+.PHONY: check-scan-tile check-scan-top check-xstate check-random-start check-latency check-multiplier
 
 $(SIM_MODELS): $(SIM_CHECKS)/cell_models.py
 	$(SIM_PYTHON) $< --platform $(SIM_FLOW_HOME)/platforms/asap7 --out $@
@@ -105,6 +105,29 @@ check-xstate:
 	  grep -E '^(ERROR|PASS|FAIL|xstate)' $$variant.log; \
 	  grep -q '^PASS xstate' $$variant.log || { echo "FAIL xstate: $$variant"; exit 1; }; \
 	done
+
+# THE BENCH FROM A RANDOM START
+# The testbench's runs, each with every variable's initial value drawn at
+# random under each seed (checks/sim/random_start.py). The sign-off bench
+# starts every variable at zero, so a variable that nothing drives reads as a
+# constant zero there; here it holds a random value and shows at the ports.
+SIM_BENCH_FILES ?= $(addprefix $(SIM_HOME)/,$(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_HOME)/design.json"))["bench"]["files"]))'))
+SIM_BENCH_TIMESCALE ?= $(shell $(SIM_PYTHON) -c 'import json; print(json.load(open("$(SIM_HOME)/design.json"))["bench"]["timescale"])')
+SIM_RANDOM_SEEDS ?= 1 2
+
+$(SIM_BUILD)/random-start/obj/bench: $(SIM_HOME)/design.json $(SIM_RTL_FILES) $(SIM_BENCH_FILES) $(SIM_SRAM_MODEL) $(SIM_ICG_MODEL)
+	test -n "$(strip $(SIM_RTL_FILES))" -a -n "$(strip $(SIM_BENCH_FILES))" -a -n "$(SIM_BENCH_TIMESCALE)" || \
+	  { echo "FAIL random-start: no RTL, bench files or timescale in design.json"; exit 1; }
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	$(SIM_VERILATOR) --top-module rast_tb --timescale $(SIM_BENCH_TIMESCALE) -Wno-TIMESCALEMOD --Mdir $(dir $@) -o bench \
+	  $(SIM_RTL_FILES) $(SIM_SRAM_MODEL) $(SIM_ICG_MODEL) $(SIM_BENCH_FILES) \
+	  > $(SIM_BUILD)/random-start/build.log 2>&1 || { tail -20 $(SIM_BUILD)/random-start/build.log; echo "FAIL random-start: the bench did not build"; exit 1; }
+
+check-random-start: $(SIM_BUILD)/random-start/obj/bench
+	rm -rf $(SIM_BUILD)/random-start/runs
+	$(SIM_PYTHON) $(SIM_CHECKS)/random_start.py --design $(SIM_HOME)/design.json --binary $< \
+	  --out $(SIM_BUILD)/random-start/runs --seeds $(SIM_RANDOM_SEEDS) --jobs $(SIM_THREADS) --timeout $(SIM_RUN_TIMEOUT)
 
 # LATENCIES
 # The smoke test of the whole top prints both figures, and its build goes

@@ -166,7 +166,7 @@ Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the model's own checks, the testbench with its coverage, the tile through detailed placement with its checks and the floorplan and scan targets (every target but the chain length that `signoff/pending` lists as `tile_scan_chains`), and `signoff run --early` at both levels; the mutant draws are left out (see RTL freeze) |
+| `make test` | the test command: the model's own checks, the testbench with its coverage, the testbench's runs again from a random start (`make check-random-start`), the tile through detailed placement with its checks and the floorplan and scan targets (every target but the chain length that `signoff/pending` lists as `tile_scan_chains`), and `signoff run --early` at both levels; the mutant draws are left out (see RTL freeze) |
 | `make mutants` | the mutant draws of both levels, alone, at two threads |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile`, `make top` | each level through detailed placement, with the floorplan check and a layout picture |
@@ -174,7 +174,7 @@ Python 3 with NumPy.
 | `make signoff` | both levels from a clean build to GDS, with the Vt recovery stage between fill and the final report, `signoff run` at each level (mutant draws included), the project's own checks and the hand-off views; takes hours |
 | `make views` | the hand-off views of both levels into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode), with the check of the top's LEF against the reserved M7 bands and the top's Liberty timed against its netlist |
 | `make vt-doc VT_RUN=...` | writes [doc/vt_mix.rst](doc/vt_mix.rst) from the Vt recovery stage's reports |
-| `make checks` | the project's own checks: scan shift through every chain at both levels, the proof that every scan enable register follows `scan_en`, a four-state reset run, the two latencies, the top multiplier's registers against the RTL, flat timing across both levels, the Vt mix, the Vt stage's figures after against before, and the final floorplan |
+| `make checks` | the project's own checks: scan shift through every chain at both levels, the proof that every scan enable register follows `scan_en`, a four-state reset run, the testbench's runs from a random start, the two latencies, the top multiplier's registers against the RTL, flat timing across both levels, the Vt mix, the Vt stage's figures after against before, and the final floorplan |
 | `python3 tests/tile/run_tile.py --seed 1`, `make -C tests/top bench smoke`, `make -C tests/fe bench` | unit benches of the tile, the back end (with the smoke test of the whole top) and the front end |
 
 Build outputs go to `build/`, which may be a link to a scratch disk.
@@ -275,6 +275,15 @@ session of the top alone, with the tile's timing view, names the top's
 register nearest its own registers' mean arrival, and the flat session reads
 the SDC with it (`RAST_REFERENCE_PINS`). Flat, the mean would take in the
 tiles' flops, 77 ps later at SS than the top's own in r22.
+
+`make check-random-start` builds the testbench with Verilator on its own
+and repeats each of its twelve runs with every variable's initial value drawn
+at random (`+verilator+rand+reset+2`), under seeds 1 and 2. The sign-off
+bench starts every variable at zero, so a variable that nothing drives reads
+as a constant zero there, and a missing constant assignment passes; from a
+random start the variable keeps a random value and the mirror bits it feeds
+differ from the model's. The check needs only the sources, and the test
+command runs it after the sign-off bench, on the same six cores (about 1 min).
 
 The testbench holds fifteen tests in the twelve runs that the sign-off tool
 allows, so `flush`, `warprange` and `clearorder` share a run with `resets`,
